@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts with rst_n, releases on the second clock edge after it.
+module pfu_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic meta_n;
+  logic hold_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_n <= 1'b0;
+      hold_n <= 1'b0;
+    end else begin
+      meta_n <= 1'b1;
+      hold_n <= meta_n;
+    end
+  end
+
+  // Scan shift holds the core out of reset
+  assign rst_sync_n = hold_n | scan_mode;
+
+endmodule

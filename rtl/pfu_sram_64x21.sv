@@ -1,0 +1,21 @@
+// Wrapper around one fakeram7_64x21 macro; chip enable is held off during scan shift.
+module pfu_sram_64x21 (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic ce,
+  input  logic we,
+  input  logic [5:0] addr,
+  input  logic [20:0] wdata,
+  output logic [20:0] rdata
+);
+
+  fakeram7_64x21 u_macro (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
