@@ -1,0 +1,195 @@
+Inishbofin-PFU design review
+============================
+
+The plan was reviewed against the requirements before any design work, by
+engineers who had no part in it and had only the requirements and the plan.
+They worked concrete cases through it by reading and arithmetic and ran no
+flow. Every finding below came with its failing case, and the plan was changed
+for each before the RTL was written. The runs named in the last column are the
+testbench runs of the specification's verification plan and the layout runs
+recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ID 133 misses in set 5 and evicts way 2, which holds ID 69. The next
+       lookup, ID 69, read the tags before the tag write, hits way 2 and later
+       gets record 133. One ID twice in a row misses twice and leaves two ways
+       with its tag.
+     - serious
+     - The compare forwards the previous lookup's allocation. Valid and
+       pseudo-LRU bits update at the compare edge. A lookup that would use a
+       way about to be written is replayed.
+     - review run, cases ``evict_forward`` and ``same_id_twice``. Pipeline
+       protocol model.
+   * - 2
+     - A read issues at one edge and the stage enable falls at the next. The
+       SRAM output is valid for one cycle only, so the record is lost.
+     - serious
+     - A read issues only when the next edge's enable is known from registered
+       state. The output buffer has three entries. Read data is captured in the
+       cycle after the read.
+     - backpressure run (``rs_ready`` dropped after a hit read and after a
+       miss read), on RTL and in gate-level simulation
+   * - 3
+     - A = 1.0 (raw 256), B = 0, tile X = 1. An edge product shifted by 4 gives
+       0.0625 instead of 16.0.
+     - serious
+     - Edge products are shifted by 12 and plane products by 4.
+     - review run, case ``fixed_point`` (C' = 1,048,576). Model built from the
+       fixed-point formats.
+   * - 4
+     - A list buffer of 8 beats per tile gives 0.70 setups per cycle on 2-ID
+       tiles at 20 cycles of latency, and long lists fall below 1.0 above 56
+       cycles.
+     - serious
+     - List blocks land in fill entries, the tile queue holds 8 tiles, and the
+       specification states full rate at 200 cycles for tiles of 32 IDs or
+       more and the lower rate for shorter tiles.
+     - workload run (``FIGURE hit_setups_per_kcycle``), short_tiles run
+   * - 5
+     - At ``NUM_MAD`` = 5 the walker still extracts one ID per cycle, so hit k
+       of a run leaves 8 + k cycles after its lookup.
+     - serious
+     - At ``SETUP_CYCLES`` = 2 the walker extracts one ID every second cycle.
+     - review run, case ``nummad_latency``, with the testbench also run at
+       ``NUM_MAD`` = 5
+   * - 6
+     - An epoch write arrives while a list read is outstanding and the retire
+       queue is empty. The sweep runs, and the old tile is looked up in the new
+       pass with the new record base.
+     - serious
+     - The sweep waits until the tile queue, walker, lookup stages and retire
+       queue are empty and no read is outstanding.
+     - epoch run (tiles queued, list reads outstanding)
+   * - 7
+     - A second epoch write during a long drain, or a fabric reset that returns
+       the payload to 0, makes the core sweep one value and adopt another. A
+       RECORD_BASE write in the take cycle is torn.
+     - serious
+     - The payload is frozen while the request is high. Later writes wait with
+       a resend bit. The core copies the payload once.
+     - epoch run (two writes during a drain, write in the take cycle),
+       fabric_reset run (reset during a drain)
+   * - 8
+     - ``rst_n`` falls mid-cycle with ``tc_valid`` and ``tc_ready`` high. A
+       synchronous reset leaves ``tc_ready`` high at the next edge and the
+       command is dropped. A synchronizer on ``hresetn`` holds the AHB slave in
+       reset for two cycles after release, so the first write is lost with an
+       OKAY response.
+     - serious
+     - The core reset clears ``tc_ready``, ``m_axi_arvalid``, ``m_axi_rready``
+       and ``rs_valid`` asynchronously. The AHB registers reset on ``hresetn``
+       itself.
+     - core_reset and fabric_reset runs (transfers in the cycle of assertion
+       and the first cycle after release)
+   * - 9
+     - A core reset with fills and a list read outstanding. After release the
+       old list beats arrive on a reused ARID and are taken as the new tile's
+       IDs.
+     - serious
+     - ``rst_n`` is the ARESETn of the AXI interface, so the interconnect port
+       resets with it. The integration notes state the rule.
+     - core_reset run with a memory model that drops its reads on reset
+   * - 10
+     - A fill SRAM over a data pair with a 10 um junction needs 144.8 um of a
+       141 um core.
+     - serious
+     - The junction is a 2 um halo with no rows, so the stack needs 137 um.
+       Below that the fill SRAMs move below the keep-out and to the datapath
+       region.
+     - first floorplan run (core height and arrangement chosen)
+   * - 11
+     - A 10 um pair channel leaves 6 um rows with no taps under the fixed data
+       registers, and its rails are fed only if M9 straps of both nets happen
+       to fall inside it.
+     - serious
+     - 18 um channels with an M9 VDD and VSS strap pair over each. Row segments
+       shorter than 14 um are removed.
+     - tap check of the early sign-off run, power grid check on the first
+       placement run
+   * - 12
+     - The tap step removes rows only under macros, so about 50 taps and 104
+       rail segments fall inside the keep-out, which is closed to cells and to
+       M1 to M4.
+     - serious
+     - Rows are cut at the keep-out before taps and the grid are built.
+     - CI floorplan check (no instance and no M1 to M4 shape inside the square)
+   * - 13
+     - The 970 ps stage budget left out the 5% derate, so a 930 ps path fails by
+       about 45 ps.
+     - medium
+     - Budgets of 886 ps per stage and 657 ps after an SRAM read.
+     - SS timing report of the first placement run
+
+The review also checked and found sound the 8-cycle hit path at ``NUM_MAD`` =
+10, in-order install for hits two or more lookups behind a miss, the epoch
+sweep against wraparound, deadlock freedom with every buffer full, the ARID and
+ordering scheme, the field and sum widths, pin counts per edge, macro areas,
+the 512-bit transport delay and the static drop through rails and via stacks.
+
+
+Further cases
+-------------
+
+A second reading of the plan, together with the design decisions that extend
+it, raised five more cases. They were fixed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - a
+     - A hit issued in the slot right after its own miss's issue reads the data
+       SRAMs before the install write two edges after the miss, and gets the
+       old record.
+     - serious
+     - A hit to the same set and way does not issue in the slot after its
+       miss's issue.
+     - review run, case ``hit_behind_own_miss``
+   * - b
+     - AHB never waits on the core, so tiles of a new pass can reach the core
+       before it sees the new epoch and record base, and run with the old
+       ones.
+     - serious
+     - STATUS.PENDING is set by the write and cleared on adoption. Software
+       waits for it to read 0 before sending tiles of the new pass.
+     - epoch run
+   * - c
+     - A core reset alone loses the core's copy of the programmed epoch and
+       record base, while software still reads them back.
+     - serious
+     - After every core reset the core pulls the current payload and keeps
+       ``tc_ready`` low until it is adopted. After a fabric reset the fabric
+       side sends its reset values.
+     - core_reset and fabric_reset runs
+   * - d
+     - The core reset clears ``rs_valid`` and ``tc_ready`` asynchronously. A
+       tiling engine or rasterizer that keeps running sees them change between
+       its clock edges.
+     - serious
+     - Integration rule that the tiling engine's and rasterizer's logic facing
+       the block resets with ``rst_n``, stated in doc/interface.rst and
+       doc/integration.rst.
+     - none, a documented rule
+   * - e
+     - Sixteen list blocks hold four unaligned 34-ID tiles, 136 IDs, which
+       cannot cover 200 cycles of list latency at one hit per cycle.
+     - serious
+     - List blocks may hold up to 32 fill entries, enough for eight such tiles.
+     - workload run with unaligned 34-ID lists
+
+Any later change to the architecture gets the same review before it is made,
+and its cases are added here.

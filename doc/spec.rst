@@ -1,0 +1,905 @@
+Inishbofin-PFU specification
+============================
+
+The parameter fetch unit (PFU) sits between the tiling engine and the
+rasterizer of one raster pipe. For each tile command it reads the tile's list
+of primitive IDs from memory, looks each ID up in a 256-entry setup cache and
+sends one setup per ID to the rasterizer, in list order. A setup is the
+primitive's three edge functions and its depth and 1/w planes, with the
+constants rebased exactly to the origin of the 16 x 16 pixel tile. On hits the
+block delivers one setup per core cycle. Misses fetch 64-byte records over the
+same AXI4 read master into a 64-entry fill buffer and retire in list order.
+
+The GPU has four instances, one per raster pipe. The block is hardened flat on
+ASAP7 at 1.0 GHz with ten SRAM macros and about 50,000 placed cells. Its ports,
+AHB registers and the outcome wherever requests meet are given in
+doc/interface.rst, and the rules for the GPU top in doc/integration.rst.
+
+
+Function
+--------
+
+Normal operation runs as follows:
+
+* The tiling engine sends a tile command (tile X and Y, list address, ID count)
+  on ``tc_``. The list walker holds up to eight tiles, counting the one being
+  walked, and reads each list in 64-byte blocks over ``m_axi_``. Each block
+  lands in a fill buffer entry.
+* The walker extracts one ID per cycle, tagged with its tile and a last-in-tile
+  flag, and passes it to the tag lookup. It moves from block to block and from
+  tile to tile without an idle cycle when the data is there.
+* The lookup reads the four tag SRAMs at the set index and compares. A hit
+  needs a set valid bit, an equal tag and a stored epoch equal to the current
+  epoch.
+* A hit reads its record from the four data SRAMs. A miss allocates a fill
+  entry and a victim way, writes the new tag at once and reads the record from
+  ``record_base + ID * 64`` over the same master.
+* Each lookup enters the retire queue in list order. The queue is bypassed
+  when it is empty. A miss leaves the queue once both beats of its record have
+  arrived and it is at the head. It reads the fill SRAMs, and its record is
+  written into the data
+  SRAMs as it passes, so the data store always follows the retire order.
+* The decoder unpacks the record. ``NUM_MAD`` multiply-add units rebase the
+  five constants to the tile origin, and the setup leaves on ``rs_``.
+* A 32-bit AHB-Lite slave on ``hclk`` holds the epoch, ``record_base``, a status
+  register and the hit, miss and error counters.
+
+A pass change (a write to EPOCH or RECORD_BASE) drains the block and sweeps
+the cache before the new values take effect, as described under Pass changes.
+
+Cache organisation
+~~~~~~~~~~~~~~~~~~
+
+The cache has 64 sets of four ways. The set index is ID bits 5:0 and the tag is
+ID bits 23:6. Each tag SRAM word is ``{epoch[2:0], tag[17:0]}`` (epoch in bits
+20:18). The 256 valid bits and the 64 x 3 pseudo-LRU bits are flops.
+
+The victim of a miss is the lowest-numbered invalid way of the set, else the
+pseudo-LRU way. The pseudo-LRU state of a set is a tree of three bits ``p``.
+``p[0]`` selects the pair (0 for ways 0 and 1, 1 for ways 2 and 3), ``p[1]``
+the way within pair 0 and ``p[2]`` the way within pair 1, so the pseudo-LRU way
+is ``{p[0], p[0] ? p[2] : p[1]}``. A hit or an allocation touches its
+way ``w``, which sets ``p[0]`` to ``~w[1]`` and the bit of pair ``w[1]`` to
+``~w[0]``. Valid and pseudo-LRU bits reset to 0 with the core. A replayed
+lookup touches only when it completes.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - ``pfu_list_walker``
+     - tile queue (8 tiles), list block reads in at most 32 fill entries, ID
+       extraction, tile and last-in-tile tags
+   * - ``pfu_axi_read``
+     - AR arbitration (fills first), two-entry R input buffer, beat writes into
+       the fill SRAMs
+   * - ``pfu_tag_lookup``
+     - tag SRAMs, compare with forwarding, valid and pseudo-LRU bits, miss
+       allocation, tag write, epoch sweep, pass changes
+   * - ``pfu_fill_buffer``
+     - fill SRAMs, entry state, free list, fill SRAM port arbitration
+   * - ``pfu_retire``
+     - retire queue (64 entries) in list order, issue to the datapath
+   * - ``pfu_data_store``
+     - data SRAMs, the 512 data registers, install writes
+   * - ``pfu_decode``
+     - unpack, sign extension, operand registers
+   * - ``pfu_rebase``, ``pfu_mad``
+     - ``NUM_MAD`` multiply-add units in at most three stages
+   * - ``pfu_out_port``
+     - output register, three-entry output buffer, ``rs_`` handshake
+   * - ``pfu_ahb_regs``, ``pfu_cdc``
+     - AHB slave and registers, configuration and counter crossings, core-side
+       counters
+
+The first five rows are the control units, the next four the datapath and the
+last the fabric side with the crossings. Control asserts
+``issue_valid`` only in a cycle where the datapath's registered ``issue_ready``
+is high. ``issue_ready`` high guarantees that the read data can be captured at
+the next edge.
+
+
+Formats
+-------
+
+Tile command
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - ``tc_data`` bits
+     - meaning
+   * - tile X
+     - 7:0
+     - unsigned, tile column (pixel origin 16 X)
+   * - tile Y
+     - 15:8
+     - unsigned, tile row (pixel origin 16 Y)
+   * - list word address
+     - 45:16
+     - byte address bits 31:2 of the list's first word
+   * - count
+     - 63:46
+     - number of IDs, 0 to 262,143
+
+A count of 0 produces no read and no setup. The rasterizer does not see such a
+tile.
+
+List words
+~~~~~~~~~~
+
+A list is ``count`` consecutive 32-bit words from byte address
+``word_address * 4``. It need not be 64-byte aligned. Each word carries an ID in
+bits 23:0, and bits 31:24 are ignored. The walker reads each 64-byte block
+that holds a word of the list, in ascending address order, including partly
+used blocks. A list of N IDs at word offset o within its first block spans
+``ceil((o + N) / 16)`` blocks. Addresses wrap at 2^32.
+
+Word ``w`` of a block (0 to 15) is in beat ``w / 8`` (rounded down) at bits
+``32 (w mod 8) + 31`` down to ``32 (w mod 8)``, the AXI little-endian order.
+
+Record
+~~~~~~
+
+A record is 64 bytes at ``record_base + ID * 64``, with 32-bit wrap, in little
+endian. AXI beat 0 (bytes 0 to 31) is record bits 255:0 and beat 1 is bits
+511:256.
+
+Setup
+~~~~~
+
+``rs_data`` is 544 bits. In the table, k is 0 to 2 for the edges and 0 (depth)
+or 1 (1/w) for the planes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 24 16
+
+   * - field
+     - record bits
+     - record format
+     - ``rs_data`` bits
+     - setup format
+   * - edge k A
+     - 88k+23 : 88k
+     - s24, 8 fraction bits
+     - 96k+23 : 96k
+     - unchanged
+   * - edge k B
+     - 88k+47 : 88k+24
+     - s24, 8 fraction bits
+     - 96k+47 : 96k+24
+     - unchanged
+   * - edge k C
+     - 88k+87 : 88k+48
+     - s40, 16 fraction bits
+     - 96k+95 : 96k+48
+     - s48 rebased
+   * - plane k A
+     - 264+108k+31 : 264+108k
+     - s32, 16 fraction bits
+     - 288+116k+31 : 288+116k
+     - unchanged
+   * - plane k B
+     - 264+108k+63 : 264+108k+32
+     - s32, 16 fraction bits
+     - 288+116k+63 : 288+116k+32
+     - unchanged
+   * - plane k C
+     - 264+108k+107 : 264+108k+64
+     - s44, 16 fraction bits
+     - 288+116k+115 : 288+116k+64
+     - s52 rebased
+   * - state
+     - 486:480
+     - 7 bits
+     - 543:537
+     - unchanged
+   * - tile X
+     -
+     -
+     - 527:520
+     - from the command
+   * - tile Y
+     -
+     -
+     - 535:528
+     - from the command
+   * - last in tile
+     -
+     -
+     - 536
+     - 1 on the tile's last setup
+   * - reserved
+     - 511:487
+     - ignored
+     -
+     -
+
+As a check of the table, edge 2 C is record bits 263:224 and ``rs_data``
+bits 287:240, and the 1/w plane's C is record bits 479:436 and ``rs_data``
+bits 519:468.
+
+Rebase arithmetic
+~~~~~~~~~~~~~~~~~
+
+The tile origin is ``x0 = 16 X`` and ``y0 = 16 Y`` pixels, and each constant
+becomes ``C + A x0 + B y0``. In raw integers, with X and Y unsigned 8-bit:
+
+* An edge gives ``C' = C + ((A X + B Y) << 12)``, because A has 8 fraction bits
+  against the 16 of C and the origin is 16 X (2^8 x 2^4).
+* A plane gives ``C' = C + ((A X + B Y) << 4)``, because A and C both have 16
+  fraction bits.
+
+The arithmetic is exact two's complement with no rounding or saturation. X and
+Y are unsigned, so a signed multiplier must zero-extend them to 9 bits. The
+widths follow from the extreme operands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - term
+     - edge
+     - plane
+   * - A X, with X from 0 to 255
+     - 32 bits (24 + 8)
+     - 40 bits (32 + 8)
+   * - A X + B Y
+     - 33 bits
+     - 41 bits
+   * - shifted sum
+     - 45 bits
+     - 45 bits
+   * - C' = C + shifted sum
+     - 46 bits
+     - 46 bits
+   * - output field
+     - 48 bits
+     - 52 bits
+   * - most negative C'
+     - -263 x 2^36
+     - -383 x 2^36
+
+The most negative results come from A = B = the most negative value, X = Y =
+255 and the most negative C. They are -18,073,222,381,568 for an edge and
+-26,319,559,589,888 for a plane, and both fit in 46 bits (-2^45 is
+-35,184,372,088,832). The output fields are wider than needed and carry the
+sign extension. The reference case is A = 256 (1.0), B = 0, X = 1, C = 0, which
+gives an edge C' of 1,048,576 (16.0 with 16 fraction bits).
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 34 30
+
+   * - instances
+     - macro
+     - organisation
+     - contents
+   * - ``u_tag0`` to ``u_tag3``
+     - fakeram7_64x21
+     - one way each, address = set
+     - ``{epoch, tag}``
+   * - ``u_data0`` to ``u_data3``
+     - fakeram_256x128
+     - address ``{set, way}``, ``u_data`` q holds record bits 128q+127 : 128q
+     - records of the 256 entries
+   * - ``u_fill0``, ``u_fill1``
+     - fakeram7_64x256
+     - address = fill entry = ARID, beat 0 in ``u_fill0``, beat 1 in ``u_fill1``
+     - record fills and list blocks
+
+All ten sit behind the wrappers ``pfu_sram_64x21``, ``pfu_sram_256x128`` and
+``pfu_sram_64x256``. Read data is valid only in the cycle after the read, and
+the kit's models drive X on an edge without a chip enable and reload the output
+on a write. The design therefore captures read data in the next cycle and never
+relies on it being held. Every macro is single ported, so each does one
+read or one write per edge.
+
+The fill buffer has 64 entries. A read owns its entry from the moment its AR is
+issued until its data is used, so R data never waits for space. List blocks
+hold at most ``LIST_ENTRY_LIMIT`` = 32 entries at a time, which leaves at least
+32 to misses. A miss allocates the lowest free entry.
+
+
+Pipeline
+--------
+
+We count edges from edge 0, at which the tag SRAMs capture the set index of a
+lookup. For a hit with no backpressure and no earlier miss in the retire queue
+at ``NUM_MAD`` = 10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - edge
+     - stage
+     - registered at the edge
+   * - 0
+     - lookup
+     - tag SRAMs read the set. The ID is held in a register.
+   * - 1
+     - compare
+     - hit and way, with the previous lookup's allocation forwarded. Valid and
+       pseudo-LRU updates. For a miss the fill entry, victim way and tag write.
+   * - 2
+     - issue
+     - retire queue bypassed when empty. Data SRAMs capture ``{set, way}``, or
+       for a miss the fill SRAMs capture the entry.
+   * - 3
+     - data
+     - SRAM outputs into the 512 data registers in the channels beside the data
+       SRAMs (``fill_rdata`` for a miss).
+   * - 4
+     - decode
+     - transport east past the keep-out. Fields unpacked, sign extended and
+       registered.
+   * - 5 to 7
+     - rebase
+     - products and sums for the five constants.
+   * - 8
+     - output
+     - output register at the east edge. ``rs_valid`` is high from this edge.
+
+Stages 3 to 8 advance under one stage enable, applied through clock gates. The
+rasterizer's ``rs_ready`` reaches the pipeline only through the registered
+state of the three-entry output buffer, and the datapath raises
+``issue_ready`` only when the enable for the next edge is already known.
+
+A miss runs as follows, with t its issue edge:
+
+* Edge 1 of its lookup registers the allocation, and the tag SRAM of the victim
+  way is written at edge 2. No lookup starts at that edge. The fill's AR request
+  is queued at edge 1.
+* The beats are written into ``u_fill0`` (beat 0) and ``u_fill1`` (beat 1,
+  marked by ``rlast``) at the entry named by ``rid``.
+* Once the miss is at the head of the retire queue and both beats are in, it
+  issues at t and reads both fill SRAMs at its entry. The entry is free after
+  that read.
+* At t+1 the record enters the data registers and goes on like a hit.
+* At t+2 the data registers write the record into the four data SRAMs at
+  ``{set, way}``. Nothing issues at t+2.
+
+A hit on a pending entry (a lookup that matches a tag whose fill has not yet
+retired) waits in the retire queue behind its miss and reads the installed
+record.
+
+
+Hazards
+-------
+
+Four hazards are handled in control:
+
+* Forwarding. A miss writes its tag at edge 2, after the next lookup has read
+  the tags at edge 1. The compare of that next lookup therefore takes the
+  allocation (set, way, tag, epoch) of the previous lookup in place of the SRAM
+  word for that way. Valid and pseudo-LRU bits are flops updated at edge 1, so
+  they are current. A second lookup of the same ID thus hits the pending
+  entry, and a lookup of the evicted ID no longer matches its old way.
+* Replay. A lookup that would use a way about to be written, with a tag read
+  older than the write, is replayed. It and any lookup behind it are looked up
+  again after the write, so list order holds. The counters count a replayed
+  lookup once, when it completes.
+* Install slot. A miss issued at t writes the data SRAMs at t+2, so control
+  does not assert ``issue_valid`` at t+2.
+* Same index after a miss. A hit to the same ``{set, way}`` as a miss issued at
+  t must not issue at t+1, because it would read the data SRAMs before the
+  install write at t+2. Its earliest issue is t+3. Hits to other indices may
+  issue at t+1.
+
+With these rules the cache behaves as if lookups ran one at a time in list
+order. A record read leaves for exactly the IDs that such a sequential model,
+with the replacement rule above, finds missing.
+
+The fill SRAMs are shared by three users. A retire read takes both of them for
+an edge, and a walker list read or an R beat write takes one. Reads go
+first, and the beat waits in the two-entry R input buffer, so ``m_axi_rready``
+can fall for a cycle at a time. Between a retire read and a walker read the
+order is free. Neither can starve the other, because the walker reads a fill
+SRAM at most once per eight IDs and retire reads follow misses, which need IDs.
+
+
+Throughput and latency
+----------------------
+
+On hits the block sends one setup per cycle at ``NUM_MAD`` = 10. Each stage
+accepts a new item per cycle, and the tag SRAMs, data SRAMs and walker have no
+other user on a pure hit stream. A miss costs one lookup slot (its tag write)
+and one issue slot (its install), plus the wait for its fill when the fill is
+at the head of the retire queue.
+
+A hit is in the output register at edge 8, eight cycles after its lookup
+starts, against the bound of 9. The testbench counts the edges from the one at
+which the tag SRAMs capture the lookup's set index to the one that loads its
+setup into the output register, after which ``rs_valid`` is high.
+
+``NUM_MAD`` is a top parameter from 5 to 10. ``SETUP_CYCLES`` is 1 at 10 and 2
+below. With 2, each multiply-add unit computes two products in consecutive
+cycles, the datapath drops ``issue_ready`` in the cycle after each issue, and
+the walker extracts one ID every second cycle. Lookups then arrive at the rate
+at which the datapath takes them, no hit waits in the retire queue, and the
+latency of each hit stays within the bound instead of growing with its place in
+a run. Values 6 to 9 give the rate of 5.
+
+**To complete:** the edge at which a hit is in the output register at
+``NUM_MAD`` = 5 is ___ (8 or 9, as the RTL's rebase fixes it).
+
+List prefetch sizing
+~~~~~~~~~~~~~~~~~~~~
+
+For one ID per cycle, the data of a tile must be back before the walker
+reaches it. We write L for the list latency, counted from the AR handshake to
+the first R beat. D is the walker's own part of a round trip. It runs from a
+queue slot freeing to the AR handshake of the next tile's first block (tile
+command handshake, queueing and AR arbitration), and adds the second beat, the
+fill SRAM write and the walker's read and extraction. A tile enters the queue when
+the tile eight ahead of it finishes, so the walker has seven tiles of N IDs to
+work through while the new tile's list is fetched. Full rate needs
+
+    7 N >= L + D
+
+The design point is L = 200 cycles with tiles of 32 IDs or more. Then 7 x 32 =
+224, so D must be at most 24 cycles.
+
+**To complete:** D in the RTL is ___ cycles.
+
+The fill entries bound the other side. A list of N IDs spans at most
+``ceil((N + 15) / 16)`` blocks, which is 3 for 32 or 33 IDs and 4 for 34 to 49
+IDs (an aligned 32-ID list takes 2). Eight 34-ID tiles at the worst offset
+(the walked tile and seven ahead) need 8 x 4 = 32 entries, which is
+``LIST_ENTRY_LIMIT``. The first sizing of 16 entries held only four such tiles,
+136 IDs, against 200 cycles. For 50 IDs or more the entry limit binds before the
+tile queue. A block then holds 10 IDs or more on average, and a block
+requested when an entry frees is needed only after the 31 blocks before it,
+which hold at least 300 IDs.
+
+Shorter tiles are limited to eight tiles per round trip. Tile i + 8 can start
+only ``L + D`` cycles after tile i finishes, so the rate for tiles of N IDs is
+
+    min(1, 8 N / (L + D + N)) setups per cycle
+
+With L = 200 and D = 24 this is 71 setups per 1,000 cycles for 2-ID tiles, 276
+for 8 IDs, 533 for 16 IDs and 973 for 31 IDs. The short_tiles run checks the
+measured rate against this formula with the RTL's D.
+
+With ``SETUP_CYCLES`` = 2 the walker needs half the lookahead, and the same
+sizing gives the full rate of one setup per two cycles for tiles of 16 IDs or
+more (7 x 16 x 2 = 224).
+
+
+Pass changes
+------------
+
+A write to EPOCH or RECORD_BASE starts a pass change. The fabric side sends the
+payload ``{epoch, record_base}`` to the core by a four-phase request and
+acknowledge handshake. The payload is frozen while the request is high. A
+write that arrives meanwhile updates the register that software reads and sets
+a resend bit, and the payload is sent again once the acknowledge has fallen.
+STATUS.PENDING is set by the write and clears when the core has adopted the
+registers' current values.
+
+The core copies the payload once, when it sees the request (``cfg_pending``),
+into its next-pass registers. It then:
+
+#. lowers ``tc_ready`` and takes no further tile command,
+#. waits until the tile queue, the walker (no list read outstanding), the
+   lookup stages and the retire queue are empty and no fill is outstanding,
+#. sweeps the 64 sets, reading all four ways at once, and clears the valid bit
+   of each entry whose stored epoch equals the new epoch,
+#. adopts the epoch and ``record_base`` together, pulses ``cfg_done`` and
+   completes the handshake.
+
+Entries cleared by the sweep are eight or more passes old. A RECORD_BASE write
+alone sweeps with the unchanged epoch, so it clears every entry of the current
+pass. Tiles accepted before the core saw the request finish with the old
+values. Software waits for STATUS.PENDING to read 0 before sending tiles of the
+new pass.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - clock
+     - frequency
+     - domain
+   * - ``clk``
+     - 1.0 GHz
+     - everything except the AHB slave and the fabric side of the crossings
+   * - ``hclk``
+     - 400 MHz
+     - AHB slave, registers, fabric side of the crossings
+
+The clocks are asynchronous. Three crossings join them, each with
+``pfu_sync`` two-flop synchronizers on its control levels:
+
+* The configuration crossing carries the 29-bit payload ``{epoch,
+  record_base[31:6]}`` from the fabric to the core by request and acknowledge.
+* The pull is a level from the core asking the fabric for the current payload.
+* The counter snapshot carries the three 32-bit counters, sampled in one core
+  cycle, from the core to the fabric by request and acknowledge. It runs
+  freely, so a counter read lags the core by up to one snapshot round trip.
+
+A payload is stable for the whole time its request is high, and it is captured
+only after the request has passed the synchronizer. The constraints bound all
+paths between the clocks, synchronizer inputs and payloads alike, to one period
+of the receiving clock rather than cutting them.
+
+**To complete:** a snapshot round trip is ___ ``hclk`` cycles in the RTL.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is the core reset and also the ARESETn of the AXI interface. The GPU's
+reset controller asserts it asynchronously and releases it on a ``clk`` edge.
+``pfu_reset_sync`` makes ``rst_core_n``, which asserts with ``rst_n`` and
+releases two ``clk`` edges after ``rst_n`` rises.
+
+* ``rst_core_n`` clears ``tc_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and
+  ``rs_valid`` asynchronously, so no port takes a transfer from the cycle in
+  which ``rst_n`` falls. These four flops and the synchronizer are off the scan
+  chains, because no ASAP7 scan flop has an asynchronous reset.
+* Every other core flop resets synchronously on ``rst_core_n``, or has no reset
+  where a valid bit qualifies it. The tile queue, walker, retire queue, fill
+  buffer, output buffer, valid and pseudo-LRU bits and the three counters are
+  cleared. The core's copy of the epoch and ``record_base`` is lost.
+* The interconnect port facing the block resets with ``rst_n``, so no read is
+  outstanding after a core reset.
+* The fabric side runs on. Its registers keep their values, and counter reads
+  return the last snapshot until the core sends snapshots again.
+
+After release the core raises the pull. The fabric side answers with a
+normal request carrying the current register values, once no handshake is in
+progress. The core drains (nothing is in flight), sweeps and adopts as in a pass
+change. ``tc_ready`` stays low until that first ``cfg_done``, so the core
+resumes with the values software reads back. A pull does not set PENDING. A
+request that was high when the core reset is served after release as well.
+
+**To complete:** ``tc_ready`` rises ___ ``clk`` cycles after ``rst_n`` rises,
+with ``hclk`` at 400 MHz.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` is the fabric reset. The AHB registers reset synchronously on
+``hresetn`` itself, with no synchronizer, so ``hclk`` must run while it is low
+and the first transfer after release is accepted. While ``hresetn`` is low,
+``ahb_hreadyout`` is high with OKAY responses.
+
+* EPOCH and RECORD_BASE return to 0, and the fabric side of the crossings
+  resets. The core is not reset and keeps working with the values it holds.
+* After release the fabric side sends the reset payload (epoch 0, record base 0)
+  as if it had been written, and PENDING reads 1 until the core adopts it. The
+  core drains, sweeps and adopts, so it converges to what software reads back.
+* A request is raised only while the synchronized acknowledge is low, so a core
+  still finishing an earlier handshake completes it with its own copy first.
+* The counters read 0 until the first snapshot after release arrives, and then
+  show the core's counts, which the fabric reset does not clear.
+
+Software must program EPOCH and RECORD_BASE again after a fabric reset and
+wait for PENDING to read 0.
+
+
+Scan mode
+---------
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run
+at 100 MHz and ``scan_mode`` is high. It holds the core reset synchronizer
+released, and the fabric takes ``hresetn`` directly, so the tester holds it
+high. ``scan_en`` enables the clock gates and holds the SRAM chip enables off
+(the wrappers do it). Twelve chains of at most 800 flops run from
+``scan_in[11:0]`` to ``scan_out[11:0]``. The fabric domain's flops lead one
+chain, with a lockup latch where it enters the core domain. In the RTL
+``scan_out`` is tied to 0 and ``scan_in`` is unused, because the chains are
+stitched in the flow.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from the area estimate, 53% utilization and an
+aspect ratio of 1.6:1. Utilization is (standard cells without fill and decap +
+macros) / (core - keep-out). The keep-out is a square of H/5, so its area is
+H^2 / 25.
+
+* The macros take 4 x 1,404.5 + 2 x 1,556.1 + 4 x 61.7 = 8,977 um^2.
+* The standard cells take about 7,500 um^2 at ``NUM_MAD`` = 10 (estimate).
+* The core less the keep-out is then (7,500 + 8,977) / 0.53 = 31,089 um^2.
+* With W = 1.6 H that area is 1.6 H^2 - H^2 / 25 = 1.56 H^2, so
+  H = sqrt(31,089 / 1.56) = 141.2 um and W = 225.9 um.
+
+The core is therefore about 226 x 141 um. The first synthesis sets the final
+figure, which is recorded in runs/.
+
+The keep-out for the SoC's thermal sensor and process monitor is a square of
+H/5 = 28.2 um centred at 0.4 W and 0.55 H (90.4, 77.6 um). It spans about x 76
+to 104 and y 63 to 92. It is a placement blockage with routing blockages on M1
+to M4. Rows are cut at its edges before taps and the grid are built, so no tap,
+rail or via lands inside. Signals cross it on M5 to M7.
+
+Macros
+~~~~~~
+
+The data SRAMs are 16.72 x 84 um and stand upright in two facing pairs. Each
+pair has an 18 um channel between the macros for their 256 data registers, so
+a pair is 16.72 + 18 + 16.72 = 51.4 um wide. At 84 um a pair cannot stand above
+or below the keep-out, so ``u_data0`` and ``u_data1`` sit west of it and
+``u_data2`` and ``u_data3`` east of it, on the south edge.
+
+Each fill SRAM (33.25 x 46.8 um) stands above the pair whose quarters it holds,
+``u_fill0`` over quarters 0 and 1 and ``u_fill1`` over quarters 2 and 3, with
+its pins towards the same channel. The stack is 2 + 84 + 2 + 46.8 + 2 =
+136.8 um, so it needs a core height of 137 um, against 141 um. The 2 um junction
+between the macros is a halo with no rows, since no pins face it. If the first
+synthesis gives a core lower than 137 um, ``u_fill0`` moves below the keep-out
+between the pairs and ``u_fill1`` to the south-west corner of the datapath
+region.
+
+The four tag SRAMs (5.51 x 11.2 um) sit with the lookup and retire logic in the
+middle column around the keep-out. All macros keep their M4 pins on horizontal
+tracks (R0, MY, MX or R180) and sit a few microns clear of the core edge. Row
+segments shorter than 14 um, between macros or between a macro and the
+keep-out, are removed, because they would get no tap.
+
+Data flows west to east. The AHB slave and crossings sit on the west edge, the
+AXI and walker logic in the north middle above the keep-out, the lookup and
+retire below it, and the decode, multiply-adds and output register in the east
+region. A script of the team's places every register from the data macros'
+outputs to the output port (data, decode, rebase and output registers) in
+bit-ordered columns that align with the macro data pins and the east pin order.
+It fixes them before the logic is placed and runs on each netlist. No such
+register may be off its site after routing.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 12 26
+
+   * - edge
+     - ports
+     - pins
+     - length per pin
+   * - north
+     - ``m_axi_`` (315), ``tc_`` (66)
+     - 381
+     - 0.59 um
+   * - east
+     - ``rs_`` in ``rs_data`` bit order
+     - 546
+     - 0.26 um
+   * - west
+     - ``ahb_`` (82), clocks and resets (4), scan (26)
+     - 112
+     - 1.26 um
+   * - south
+     - none
+     - 0
+     -
+
+On the east edge ``rs_data`` runs in ascending bit order from south to north.
+
+**To complete:** the positions of ``rs_valid`` and ``rs_ready`` on the east edge
+and the order on the north edge, from the pin script.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid runs on M8 and M9, with stacked vias down to the M1 and M2 rails.
+One M9 VDD and VSS strap pair runs over each data register channel, so the
+rails under the fixed registers are fed from both nets. Signals stay on M1 to
+M7.
+
+
+Sizes and margins
+-----------------
+
+Flops and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - group
+     - flops (estimate)
+   * - datapath with the output buffer
+     - 4,750
+   * - retire queue
+     - 830
+   * - tile queue and extraction
+     - 860
+   * - cache state (256 valid, 192 pseudo-LRU)
+     - 450
+   * - R input buffer (2 x 266)
+     - 540
+   * - other control
+     - 1,000
+   * - total
+     - 8,430
+
+Twelve chains of at most 800 flops hold 9,600 flops. We keep the design below
+9,000, which leaves 600 flops for growth, and at 8,500 the chains balance at
+about 710 flops. Six flops stay off the chains (the four asynchronously cleared
+port flops and the two of the core reset synchronizer). A full load at 100 MHz
+takes 800 x 10 ns = 8 us. The measured count is recorded in runs/.
+
+Timing
+~~~~~~
+
+The setup corner is SS (0.63 V, 100 C) with 5% OCV on data and on the clock
+paths below the last common point. Hold is checked at FF as well, with 8 ps of
+uncertainty. For a ``clk`` stage:
+
+* period 1,000 ps, less 30 ps uncertainty and about 25 ps setup, leaves 945 ps,
+* the derate stretches clock-to-output and logic by 5%, so 945 / 1.05 = 900 ps,
+* the unshared clock paths, taken as about 140 ps on each side, are derated
+  late at launch and early at capture, which costs 2 x 7 = 14 ps,
+* so a register-to-register stage has 900 - 14 = 886 ps for clock-to-output
+  and logic.
+
+After an SRAM read the macro's clock-to-output of about 240 ps, with the 10%
+derate that sign-off applies to typical-only views, replaces the register's.
+That leaves (945 - 240) / 1.05 - 14 = 657 ps (estimate, typical-only SRAM
+views). ASAP7 simple gates take roughly 20 to 35 ps at SS, so we keep each
+stage to about 12 to 15 levels. The expected long paths are the 512-bit
+transport from the data registers to the decode column, the rebase adders and
+the AXI and rasterizer handshakes.
+
+The port budgets are input and output delays within the clock period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 16 16 36
+
+   * - interface
+     - clock
+     - input / output delay
+     - left inside
+     - we use
+   * - ``m_axi_``
+     - ``clk``
+     - 550 / 500 ps
+     - 376 / 448 ps
+     - at most 300 ps of logic after an input
+   * - ``tc_``
+     - ``clk``
+     - 400 / 400 ps
+     - 519 / 543 ps
+     - at most 450 ps of logic after an input
+   * - ``rs_``
+     - ``clk``
+     - 400 / 350 ps
+     - 519 / 590 ps
+     - at most 450 ps of logic after an input
+   * - ``ahb_``
+     - ``hclk``
+     - 1,100 / 1,100 ps
+     - 1,238 / 1,262 ps
+     - registered at both ends
+
+An input has (period - input delay - uncertainty - setup) / 1.05 and an output
+(period - output delay - uncertainty) / 1.05, with 75 ps of uncertainty on
+``hclk``. The figures assume ideal clocks at the port registers. The margin we
+keep covers the port wire and the clock tree's insertion delay. Every output
+is driven by a register and no combinational path runs from an input port to an
+output port.
+
+About 1,200 SRAM input pins (4 x 138 + 2 x 264 + 4 x 29 = 1,196) need about
+50 ps of hold (estimate, typical-only SRAM views). The clock tree reaches the
+SRAMs slightly ahead of their launching registers, which also helps the read
+paths, rather than adding thousands of delay cells.
+
+SLVT cells are used only where the slow corner needs them. Their share must
+stay at or below 25% of cells by the project's own count, and LVT is free.
+The standard cell count is about 50,000 at ``NUM_MAD`` = 10. Measured cell
+counts, slack and utilization are recorded in runs/.
+
+IR drop
+~~~~~~~
+
+The static drop must stay within 3% of the supply on each rail, VDD and VSS
+separately, measured from the block's M9 straps. At the 0.7 V of the typical
+corner that is 21 mV. The analysis takes 1.5 mW for each fakeram_256x128 and
+fakeram7_64x256 and 0.3 mW for each fakeram7_64x21, so the macros add
+4 x 1.5 + 2 x 1.5 + 4 x 0.3 = 10.2 mW to the standard cells' power from the
+workload run. The measured drop is recorded in runs/.
+
+
+Verification plan
+-----------------
+
+A bit-exact model computes each setup from the records, tile and fixed-point
+formats above. The testbench ``tb/pfu_tb.sv`` (top ``pfu_tb``) is written from
+this specification and doc/interface.rst, checks each setup and its order
+against the model, and checks the port protocol rules. Its memory model follows
+the AXI reset rule and can return reads late, out of order, interleaved and
+with errors. Each run ends in ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - covers
+   * - ``+test=hits``
+     - hit streams after warm-up, one setup per cycle, last-in-tile flags,
+       tiles of count 0
+   * - ``+test=misses``
+     - misses with out-of-order, interleaved and error returns, error counter
+       and STATUS.RERR, data used as returned
+   * - ``+test=backpressure``
+     - backpressure on every port, including ``rs_ready`` dropped in the cycle
+       after a hit read and after a miss read
+   * - ``+test=epoch``
+     - epoch writes with tiles queued and list reads outstanding, two writes in
+       a row during a drain, a RECORD_BASE write in the take cycle, new-pass
+       tiles after PENDING clears
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic, transfers offered in the cycle of
+       assertion and in the first cycle after release, values kept across it
+   * - ``+test=fabric_reset``
+     - ``hresetn`` alone in mid-traffic and during a drain, an AHB access in the
+       first cycle after release
+   * - ``+test=workload``
+     - sustained hits at 200 cycles of list latency, tiles of 32 IDs or more
+       with unaligned 34-ID lists, prints ``FIGURE hit_setups_per_kcycle N``
+       (1,000 required) and gives the activity for power
+   * - ``+test=short_tiles``
+     - short tiles at 200 cycles of list latency against the lower rate above
+   * - ``+test=review``
+     - cases ``evict_forward``, ``same_id_twice``, ``fixed_point``,
+       ``hit_behind_own_miss`` and ``nummad_latency``
+   * - ``+test=ahb``
+     - registers, reset values, read after write, counters, unmapped addresses
+   * - ``+test=random +seed=1``
+     - random tiles, IDs, latencies, backpressure and pass changes
+   * - ``+test=random +seed=2``
+     - as seed 1 with another stream
+
+The hit latency bound is checked in all runs on hits that have no earlier miss
+and no backpressure. The testbench also runs at ``NUM_MAD`` = 5 through the
+Makefile (``make bench NUM_MAD=5``), and the backpressure run is repeated in
+gate-level simulation.
+
+Other checks:
+
+* a scan shift simulation through all twelve chains,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* two protocol models run by ``make model``, one of the list and fill traffic
+  on the AXI channel with the retire ordering and one of the lookup pipeline
+  with its tag-ahead, data-behind update, each at the smallest size at which
+  requests collide,
+* equivalence of each netlist to the RTL, and the sign-off checks.
+
+**To complete:** what the protocol models found, what their writer had to
+decide, what each model leaves out, and the tests made from their
+counterexamples.
+
+
+RTL freeze
+----------
+
+The RTL is not yet frozen. The outline joins the specification's limits at
+freeze, and coverage joins the checks on each landing from then on.
