@@ -1,0 +1,328 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+# TECHNOLOGY, CELLS AND MACROS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_64x21 fakeram_256x128 fakeram7_64x256} {
+  read_lef $platform/lef/$macro.lef
+}
+
+read_verilog $::env(NETLIST)
+link_design pfu
+
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# NETLIST AREA
+# Flops are counted at the size of their scan twins, which replace them right after this stage.
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set twin_master [$db findMaster $twin]
+    set scan_growth [expr {$scan_growth + [microns [$twin_master getWidth]] * [microns [$twin_master getHeight]] - $area}]
+  }
+}
+
+# OUTLINE
+# Utilization is (cells + macros) / (core - keep-out) and the keep-out is (H/5)^2, so the
+# free core is (aspect - 1/25) H^2. Taps depend on the outline, hence the few rounds.
+set utilization 0.53
+set aspect 1.6
+set site_name asap7sc7p5t
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+set tap_distance 20.0
+set site [$tap_master getSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set tap_area [expr {[microns [$tap_master getWidth]] * $row_height}]
+
+set tap_total 0.0
+for {set round 0} {$round < 4} {incr round} {
+  set needed [expr {($cell_area + $scan_growth + $tap_total + $macro_area) / $utilization}]
+  set core_height [expr {sqrt($needed / ($aspect - 0.04))}]
+  set rows [expr {int(round($core_height / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {int(round($aspect * $core_height / $site_width))}]
+  set core_width [expr {$sites * $site_width}]
+  set tap_total [expr {$rows * ($core_width / (2 * $tap_distance) + 1) * $tap_area}]
+}
+
+# The margin is a whole number of rows and sites, so the platform's tracks stay in step.
+set margin 1.08
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# KEEP-OUT
+set keepout_rows [expr {int(round($rows / 5.0))}]
+set keepout_side [expr {$keepout_rows * $row_height}]
+set keepout_x0 [expr {$margin + round((0.4 * $core_width - $keepout_side / 2) / $site_width) * $site_width}]
+set keepout_y0 [expr {$margin + round((0.55 * $core_height - $keepout_side / 2) / $row_height) * $row_height}]
+set keepout_x1 [expr {$keepout_x0 + $keepout_side}]
+set keepout_y1 [expr {$keepout_y0 + $keepout_side}]
+set keepout_box [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
+create_blockage -region $keepout_box
+foreach layer_name {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    {*}[lmap value $keepout_box {expr {int(round($value * $dbu))}}]
+}
+
+# MACROS BY ROLE
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {u_(data|fill|tag)([0-9])\.u_macro$} [$inst getName] -> role index]} {
+    error "macro [$inst getName] has no role in the floorplan"
+  }
+  set sram($role$index) $inst
+}
+foreach name {data0 data1 data2 data3 fill0 fill1 tag0 tag1 tag2 tag3} {
+  if {![info exists sram($name)]} {
+    error "macro u_$name is missing from the netlist"
+  }
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+lassign [macro_size $sram(data0)] data_width data_height
+lassign [macro_size $sram(fill0)] fill_width fill_height
+lassign [macro_size $sram(tag0)] tag_width tag_height
+
+# Centre of the macro's first read data pin above its lower edge, as placed in orientation
+proc pin_offset {inst orient} {
+  set master [$inst getMaster]
+  set box [lindex [[lindex [[$master findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$orient in {MX R180}} {
+    set centre [expr {[$master getHeight] - $centre}]
+  }
+  return $centre
+}
+
+# Macros sit on the row and site grid with their M4 pins centred on M4 tracks. The two grids
+# meet every 2.16 um, so the search moves by whole rows from the wanted place, up or down
+# (direction 1 or -1) so that no clearance shrinks.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [lrange [$m4_grid getGridY] 0 1] m4_first m4_second
+set m4_pitch [expr {$m4_second - $m4_first}]
+
+proc place_on_grid {name x y orient direction} {
+  global sram margin site_width row_height m4_first m4_pitch dbu
+  set inst $sram($name)
+  set x [expr {$margin + round(($x - $margin) / $site_width) * $site_width}]
+  if {$direction > 0} {
+    set y [expr {$margin + ceil(($y - $margin) / $row_height - 1e-6) * $row_height}]
+  } else {
+    set y [expr {$margin + floor(($y - $margin) / $row_height + 1e-6) * $row_height}]
+  }
+  for {set step 0} {$step < 8} {incr step} {
+    set trial [expr {$y + $direction * $step * $row_height}]
+    set pin [expr {int(round($trial * $dbu)) + [pin_offset $inst $orient]}]
+    if {($pin - $m4_first) % $m4_pitch == 0} {
+      place_macro -macro_name [$inst getName] -location [list $x $trial] -orientation $orient -exact
+      $inst setPlacementStatus FIRM
+      return $trial
+    }
+  }
+  error "no place on the M4 tracks for u_$name near $x $y"
+}
+
+# MACRO PLACEMENT
+# Data SRAMs stand upright in facing pairs, quarters 0-1 west of the keep-out and 2-3 east of
+# it, with the data registers in the channel between each pair.
+set edge_clearance 2.0
+set channel 18.0
+set keepout_clearance 2.0
+set junction 2.0
+set pair_width [expr {2 * $data_width + $channel}]
+set stack_height [expr {2 * $edge_clearance + $data_height + $junction + $fill_height}]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+set macro_y [expr {$core_y0 + $edge_clearance}]
+
+if {$core_height >= $stack_height} {
+  set arrangement stacked
+  set west_x [expr {$keepout_x0 - $keepout_clearance - $pair_width}]
+  set east_x [expr {$keepout_x1 + $keepout_clearance}]
+} else {
+  # Too low for a fill SRAM above each pair: u_fill0 goes below the keep-out between the
+  # pairs and u_fill1 to the south-west corner of the datapath region.
+  set arrangement split
+  set fill0_x [expr {($keepout_x0 + $keepout_x1) / 2 - $fill_width / 2}]
+  set west_x [expr {$fill0_x - $keepout_clearance - $pair_width}]
+  set east_x [expr {$fill0_x + $fill_width + $keepout_clearance}]
+}
+if {$west_x < $core_x0 + $edge_clearance} {
+  error "west data pair does not fit: its west edge would be at $west_x"
+}
+
+set data_y [place_on_grid data0 $west_x $macro_y MY 1]
+place_on_grid data1 [expr {$west_x + $data_width + $channel}] $macro_y R0 1
+place_on_grid data2 $east_x $macro_y MY 1
+place_on_grid data3 [expr {$east_x + $data_width + $channel}] $macro_y R0 1
+
+# Fill SRAMs keep their read pins low and toward the channel of the quarters they hold.
+set fill_y [expr {$data_y + $data_height + $junction}]
+if {$arrangement eq "stacked"} {
+  place_on_grid fill0 $west_x $fill_y MY 1
+  place_on_grid fill1 [expr {$east_x + $pair_width - $fill_width}] $fill_y R0 1
+} else {
+  place_on_grid fill0 $fill0_x $macro_y R0 1
+  place_on_grid fill1 [expr {$east_x + $pair_width + $keepout_clearance}] $macro_y MY 1
+}
+
+# Tag SRAMs form a 2x2 block by the keep-out, columns facing each other across a channel
+# for the compare logic. The columns sit under M9 strap pairs, which are phased to the data
+# channels, so that every tag macro meets both supplies.
+set strap_pitch_target 10.8
+set channel_distance [expr {$east_x - $west_x}]
+set strap_pitch [expr {$channel_distance / round($channel_distance / $strap_pitch_target)}]
+set west_channel_centre [expr {$west_x + $data_width + $channel / 2}]
+set tag_vertical_gap 2.0
+set first_pair [expr {ceil(($keepout_x0 + $tag_width / 2 - $west_channel_centre) / $strap_pitch)}]
+set tag_west_x [expr {$west_channel_centre + $first_pair * $strap_pitch - $tag_width / 2}]
+set tag_east_x [expr {$tag_west_x + 2 * $strap_pitch}]
+if {$arrangement eq "stacked"} {
+  set upper_y [place_on_grid tag0 $tag_west_x [expr {$keepout_y0 - $keepout_clearance - $tag_height}] MY -1]
+  place_on_grid tag2 $tag_east_x $upper_y R0 -1
+  set lower_y [place_on_grid tag1 $tag_west_x [expr {$upper_y - $tag_vertical_gap - $tag_height}] MY -1]
+  place_on_grid tag3 $tag_east_x $lower_y R0 -1
+} else {
+  set lower_y [place_on_grid tag1 $tag_west_x [expr {$keepout_y1 + $keepout_clearance}] MY 1]
+  place_on_grid tag3 $tag_east_x $lower_y R0 1
+  set upper_y [place_on_grid tag0 $tag_west_x [expr {$lower_y + $tag_height + $tag_vertical_gap}] MY 1]
+  place_on_grid tag2 $tag_east_x $upper_y R0 1
+}
+
+# ROWS
+# Rows are cut at the keep-out first, then around the macros; pieces under 14 um would get
+# no tap and are dropped. The vertical halo clears the 2.4 um junction between data and fill
+# SRAMs, which is what the track grid leaves of the 2 um asked for.
+set row_halo_x 0.54
+set row_halo_y 1.25
+set row_min_width 14.0
+# The rows that only touch the keep-out go too, because their rails on its edge would reach
+# 9 nm into it.
+set keepout_dbu [lmap value $keepout_box {expr {int(round($value * $dbu))}}]
+lassign $keepout_dbu cut_x0 cut_y0 cut_x1 cut_y1
+set row_step [expr {int(round($row_height * $dbu))}]
+set cut_y0 [expr {$cut_y0 - $row_step}]
+set cut_y1 [expr {$cut_y1 + $row_step}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $cut_y1 || [$box yMax] <= $cut_y0} {
+    continue
+  }
+  set row_name [$row getName]
+  set row_site [$row getSite]
+  set row_orient [$row getOrient]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  set row_y [$box yMin]
+  set step [$row_site getWidth]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($cut_x0 - $row_x0) / $step}]
+  set east_start [expr {$row_x0 + (($cut_x1 - $row_x0 + $step - 1) / $step) * $step}]
+  set east_sites [expr {($row_x1 - $east_start) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${row_name}_west $row_site $row_x0 $row_y $row_orient HORIZONTAL $west_sites $step
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${row_name}_east $row_site $east_start $row_y $row_orient HORIZONTAL $east_sites $step
+  }
+}
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width $row_min_width
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [expr {[$box xMax] - [$box xMin]}]] < $row_min_width} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# PINS
+# The setup leaves on the east edge in its bit order, bit 0 at the south, on a fixed pitch of
+# M4 tracks. The bit-slice columns take their heights from these pins.
+set east_ports {}
+for {set bit 0} {$bit < 544} {incr bit} {
+  lappend east_ports "rs_data\[$bit\]"
+}
+lappend east_ports rs_valid rs_ready
+set pin_pitch [expr {floor(($core_height - 2 * $edge_clearance) / [llength $east_ports] / [microns $m4_pitch]) * [microns $m4_pitch]}]
+set pin_span [expr {$pin_pitch * ([llength $east_ports] - 1)}]
+set pin_y0 [expr {$core_y0 + ($core_height - $pin_span) / 2}]
+set pin_y0 [expr {[microns $m4_first] + round(($pin_y0 - [microns $m4_first]) / [microns $m4_pitch]) * [microns $m4_pitch]}]
+set die_x1 [expr {$core_x1 + $margin}]
+set index 0
+foreach port $east_ports {
+  place_pin -pin_name $port -layer M4 -location [list $die_x1 [expr {$pin_y0 + $index * $pin_pitch}]] -force_to_die_boundary
+  incr index
+}
+
+set north_ports {}
+set west_ports {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[string match m_axi_* $name] || [string match tc_* $name]} {
+    lappend north_ports $name
+  } elseif {[string match ahb_* $name] || [string match scan_* $name] || $name in {clk hclk rst_n hresetn}} {
+    lappend west_ports $name
+  } elseif {![string match rs_* $name]} {
+    error "port $name has no edge in the floorplan"
+  }
+}
+set_io_pin_constraint -pin_names $north_ports -region top:*
+set_io_pin_constraint -pin_names $west_ports -region left:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# REPORT
+set report [open $::env(REPORTS_DIR)/floorplan.txt w]
+puts $report [format "arrangement %s" $arrangement]
+puts $report [format "cell area %.1f um2, scan growth %.1f um2, taps %.1f um2, macros %.1f um2" \
+  $cell_area $scan_growth $tap_total $macro_area]
+puts $report [format "core %.3f x %.3f um, %d rows of %d sites, die %.3f x %.3f um" \
+  $core_width $core_height $rows $sites [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+puts $report [format "keep-out %.3f %.3f %.3f %.3f, side %.3f um" {*}$keepout_box $keepout_side]
+puts $report [format "utilization %.2f %%" [expr {100 * ($cell_area + $scan_growth + $tap_total + $macro_area) / ($core_width * $core_height - $keepout_side * $keepout_side)}]]
+puts $report [format "east pin pitch %.3f um from %.3f um" $pin_pitch $pin_y0]
+puts $report [format "M9 strap pair pitch %.3f um, first over %.3f um" $strap_pitch $west_channel_centre]
+foreach name [lsort [array names sram]] {
+  set box [$sram($name) getBBox]
+  puts $report [format "%-6s %-5s %8.3f %8.3f %8.3f %8.3f" $name [$sram($name) getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+close $report
+
+write_db $::env(RESULTS_DIR)/1_floorplan.odb
+write_def $::env(RESULTS_DIR)/1_floorplan.def

@@ -1,0 +1,84 @@
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own into $(PD_DIR). A stage
+# runs again only when the checksum of its inputs changes, so an edit to one script restarts
+# the flow from that stage.
+PD_DIR := $(BUILD)/pd
+PD_NETLIST ?= $(SYNTH_NETLIST)
+PD_SDC ?= constraints/pfu_func.sdc
+PNR ?= $(ROUTER) -exit
+PICTURE_TOOL ?= openroad -exit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+PD_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PD_NETLIST) SDC_FILE=$(PD_SDC) THREADS=$(THREADS) \
+  RESULTS_DIR=$(PD_DIR) REPORTS_DIR=$(PD_DIR)/reports
+
+.PHONY: floorplan place check-floorplan check-floorplan-bad picture pd-force
+
+# Checksum of a stage's inputs, rewritten only when it differs
+# $(1) stage name, $(2) input files
+define pd_inputs
+$(PD_DIR)/$(1).sum: $(2) pd-force
+	@mkdir -p $(PD_DIR)/reports
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(1) stage name, $(2) database it writes
+define pd_stage
+$(PD_DIR)/$(2): $(PD_DIR)/$(1).sum
+	$(PD_ENV) $(PNR) flow/$(1).tcl > $(PD_DIR)/$(1).log 2>&1 || { tail -n 20 $(PD_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call pd_inputs,floorplan,flow/floorplan.tcl flow/libraries.tcl $(PD_NETLIST)))
+$(eval $(call pd_stage,floorplan,1_floorplan.odb))
+$(eval $(call pd_inputs,pdn,flow/pdn.tcl flow/libraries.tcl $(PD_DIR)/1_floorplan.odb))
+$(eval $(call pd_stage,pdn,2_grid.odb))
+$(eval $(call pd_inputs,scan_swap,flow/scan_swap.tcl flow/libraries.tcl $(PD_DIR)/2_grid.odb))
+$(eval $(call pd_stage,scan_swap,3_scan.odb))
+$(eval $(call pd_inputs,bitslice,flow/bitslice.tcl flow/libraries.tcl $(PD_DIR)/3_scan.odb))
+$(eval $(call pd_stage,bitslice,4_bitslice.odb))
+$(eval $(call pd_inputs,place,flow/place.tcl flow/scan_stitch.tcl flow/cell_report.tcl flow/libraries.tcl $(PD_SDC) $(PD_DIR)/4_bitslice.odb))
+$(eval $(call pd_stage,place,5_place.odb))
+
+floorplan: $(PD_DIR)/2_grid.odb
+	cat $(PD_DIR)/reports/floorplan.txt $(PD_DIR)/reports/pdn.txt
+
+# The constraints must match what they name and leave no endpoint untimed.
+place: $(PD_DIR)/5_place.odb
+	@! grep -E 'WARNING STA-[0-9]+.*(not found|no match|matched no)' $(PD_DIR)/place.log
+	@grep -q 'constraints clean 1' $(PD_DIR)/reports/place_constraints.txt || \
+	  { grep -A 20 -E 'unconstrained|unclocked|loops' $(PD_DIR)/place.log | head -n 30; exit 1; }
+	cat $(PD_DIR)/reports/place_slack.txt $(PD_DIR)/reports/cells.txt $(PD_DIR)/reports/scan_chains.txt
+
+# FLOORPLAN AND SCAN CHECK
+PD_SETTINGS := flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
+
+check-floorplan: $(PD_DIR)/5_place.odb
+	DESIGN_DB=$(PD_DIR)/5_place.odb SETTINGS_FILES="$(PD_SETTINGS)" REQUIRE_CHAINS=1 \
+	  $(PNR) flow/check_floorplan.tcl > $(PD_DIR)/check_floorplan.log 2>&1 || \
+	  { grep -E '^(pass|FAIL|note)' $(PD_DIR)/check_floorplan.log; exit 1; }
+	grep -E '^(pass|FAIL|note)|failed$$' $(PD_DIR)/check_floorplan.log
+	DESIGN_DB=$(PD_DIR)/5_place.odb BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv \
+	  $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice.log 2>&1 || \
+	  { tail -n 20 $(PD_DIR)/check_bitslice.log; exit 1; }
+	tail -n 1 $(PD_DIR)/check_bitslice.log
+
+# The check must fail on the bad floorplan and settings kept under tests/cases.
+check-floorplan-bad:
+	@mkdir -p $(PD_DIR)
+	@if PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DEF=tests/cases/floorplan_bad.def \
+	  SETTINGS_FILES=tests/cases/floorplan_bad_settings.tcl REQUIRE_CHAINS=1 \
+	  $(PNR) flow/check_floorplan.tcl > $(PD_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; fi
+	grep -E '^FAIL|failed$$' $(PD_DIR)/check_floorplan_bad.log
+
+# PICTURES
+picture: $(PD_DIR)/place.png $(PD_DIR)/floorplan.png
+
+$(PD_DIR)/place.png: $(PD_DIR)/5_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PD_DIR)/5_place.def IMAGE=$@ \
+	  IMAGE_WIDTH=800 IMAGE_LAYERS="" $(PICTURE_TOOL) flow/picture.tcl > $(PD_DIR)/picture.log 2>&1
+
+$(PD_DIR)/floorplan.png: $(PD_DIR)/1_floorplan.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PD_DIR)/1_floorplan.def IMAGE=$@ \
+	  IMAGE_WIDTH=800 IMAGE_LAYERS="" $(PICTURE_TOOL) flow/picture.tcl > $(PD_DIR)/picture.log 2>&1
