@@ -1,0 +1,28 @@
+# TOOLS
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/pfu.v
+SYNTH_SDC := constraints/pfu_func.sdc
+
+.PHONY: synth equiv
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(NUM_MAD) $(SYNTH_SDC) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# EQUIVALENCE
+# The netlist under test defaults to the synthesized one; the flow passes its own last netlist.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(EQUIV_NETLIST)
+	SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) bash tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(NUM_MAD) $(THREADS)
