@@ -338,8 +338,9 @@ starts a pass change, even when it writes the value already held.
 PENDING reads 1 from the end of the data phase of a write to EPOCH or
 RECORD_BASE until the core has adopted the values written, and from the release
 of ``hresetn`` until the core has adopted the reset payload. Its reset value is
-therefore 1. A core reset alone does not set it, because ``tc_ready`` stays low
-until the core has pulled the values again.
+therefore 1. A core reset sets it as well. Within four ``hclk`` cycles after
+``rst_n`` falls, PENDING reads 1, and it stays 1 until the core has pulled the
+current values again and adopted them. ``tc_ready`` stays low meanwhile.
 
 Each lookup counts once, as a hit or a miss, when its compare completes. A
 lookup that hits an entry whose fill is still pending counts as a hit. The

@@ -564,11 +564,13 @@ releases two ``clk`` edges after ``rst_n`` rises.
 * The fabric side runs on. Its registers keep their values, and counter reads
   return the last snapshot until the core sends snapshots again.
 
-After release the core raises the pull. The fabric side answers with a
-normal request carrying the current register values, once no handshake is in
-progress. The core drains (nothing is in flight), sweeps and adopts as in a pass
-change. ``tc_ready`` stays low until that first ``cfg_done``, so the core
-resumes with the values software reads back. A pull does not set PENDING. A
+The core raises the pull from the assertion of its reset until it next copies
+a payload. The fabric side answers with a normal request carrying the current
+register values, once no handshake is in progress. After release the core
+drains (nothing is in flight), sweeps and adopts as in a pass change.
+``tc_ready`` stays low until that first ``cfg_done``, so the core resumes with
+the values software reads back. The synchronized pull sets PENDING, which reads
+1 within four ``hclk`` cycles after ``rst_n`` falls and until the adoption. A
 request that was high when the core reset is served after release as well.
 
 **To complete:** ``tc_ready`` rises ___ ``clk`` cycles after ``rst_n`` rises,

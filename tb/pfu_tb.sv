@@ -852,14 +852,16 @@ module pfu_tb;
         u_tile.hold_until = 0;
       end
       else begin
-        // the registers keep their values and a reset alone sets no PENDING
+        // the registers keep their values, and PENDING shows the core reloading them
         expect_register("core reset", REG_EPOCH, 32'(current_epoch));
         expect_register("core reset", REG_RECORD_BASE, scoreboard.record_base);
-        expect_pending("core reset", 0);
+        repeat (4)
+          @(posedge hclk);
+        expect_pending("core reset", 1);
         core_reset_release();
-        expect_pending("core reset release", 0);
         wait_core_ready("core reset");
         adopted(current_epoch, scoreboard.record_base);
+        wait_pending("core reset");
       end
       drain("core reset");
       check_counters("core reset");
