@@ -12,7 +12,16 @@ SYNTH_SDC := constraints/pfu_func.sdc
 .PHONY: synth equiv
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+# The netlist is rebuilt when the content of its inputs changes, not their dates.
+$(BUILD)/synth.sum: tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) synth-force
+	@mkdir -p $(BUILD)
+	@{ sha256sum tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC); echo "NUM_MAD $(NUM_MAD)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: synth-force
+synth-force:
+
+$(SYNTH_NETLIST): $(BUILD)/synth.sum
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(NUM_MAD) $(SYNTH_SDC) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || \
