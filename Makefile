@@ -23,3 +23,30 @@ help:
 
 # PROTOCOL MODELS
 -include model/model.mk
+
+# SIGN-OFF
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/pfu.toml
+
+.PHONY: ci lock function-checks early signoff
+lock:
+	$(SIGNOFF) lock
+
+# RTL checks of the sign-off command: lock, design, bench and mutants
+function-checks:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
+
+# Constraints and taps of the placed design
+early: $(PD_DIR)/5_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PD_DIR)/5_place.def --out $(BUILD)/signoff_early -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) function-checks
+	$(MAKE) bench-fault
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) equiv EQUIV_NETLIST=$(PD_DIR)/5_place.v
+	$(MAKE) early
+	@echo "ci: all stages passed"

@@ -35,6 +35,7 @@ close $flag
 
 write_db $::env(RESULTS_DIR)/5_place.odb
 write_def $::env(RESULTS_DIR)/5_place.def
+write_verilog $::env(RESULTS_DIR)/5_place.v
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
