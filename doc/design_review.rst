@@ -6,8 +6,9 @@ engineers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it by reading and arithmetic and ran no
 flow. Every finding below came with its failing case, and the plan was changed
 for each before the RTL was written. The runs named in the last column are the
-testbench runs of the specification's verification plan and the layout runs
-recorded in runs/.
+testbench runs of the specification's verification plan, with their review
+cases, the protocol model runs of model/murphi/README.rst and the layout
+stages of the Makefile.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +25,15 @@ recorded in runs/.
        gets record 133. One ID twice in a row misses twice and leaves two ways
        with its tag.
      - serious
-     - The compare forwards the previous lookup's allocation. Valid and
-       pseudo-LRU bits update at the compare edge. A lookup that would use a
-       way about to be written is replayed.
-     - review run, cases ``evict_forward`` and ``same_id_twice``. Pipeline
-       protocol model.
+     - The compare forwards the previous lookup's allocation and uses it in
+       place of the old tag word of the way being written, which masks that
+       word. Valid and pseudo-LRU bits update at the compare edge. The lookup
+       that would read the tags at the tag write starts a cycle later. This
+       masking replaces the replay that the plan first had, and no lookup is
+       repeated.
+     - review run, cases ``evict_forward`` and ``same_id_twice``. Model run
+       ``pipeline_masked``, with the variants ``no_forward`` and
+       ``no_replay`` failing.
    * - 2
      - A read issues at one edge and the stage enable falls at the next. The
        SRAM output is valid for one cycle only, so the record is lost.
@@ -43,8 +48,8 @@ recorded in runs/.
        0.0625 instead of 16.0.
      - serious
      - Edge products are shifted by 12 and plane products by 4.
-     - review run, case ``fixed_point`` (C' = 1,048,576). Model built from the
-       fixed-point formats.
+     - review run, case ``fixed_point`` (C' = 1,048,576), against the
+       testbench's model built from the fixed-point formats
    * - 4
      - A list buffer of 8 beats per tile gives 0.70 setups per cycle on 2-ID
        tiles at 20 cycles of latency, and long lists fall below 1.0 above 56
@@ -53,7 +58,7 @@ recorded in runs/.
      - List blocks land in fill entries, the tile queue holds 8 tiles, and the
        specification states full rate at 200 cycles for tiles of 32 IDs or
        more and the lower rate for shorter tiles.
-     - workload run (``FIGURE hit_setups_per_kcycle``), short_tiles run
+     - workload run (``FIGURE hit_setups_per_kcycle``) and short_tiles run
    * - 5
      - At ``NUM_MAD`` = 5 the walker still extracts one ID per cycle, so hit k
        of a run leaves 8 + k cycles after its lookup.
@@ -105,7 +110,8 @@ recorded in runs/.
      - The junction is a 2 um halo with no rows, so the stack needs 137 um.
        Below that the fill SRAMs move below the keep-out and to the datapath
        region.
-     - first floorplan run (core height and arrangement chosen)
+     - floorplan stage, whose report gives the core height and the
+       arrangement
    * - 11
      - A 10 um pair channel leaves 6 um rows with no taps under the fixed data
        registers, and its rails are fed only if M9 straps of both nets happen
@@ -113,34 +119,37 @@ recorded in runs/.
      - serious
      - 18 um channels with an M9 VDD and VSS strap pair over each. Row segments
        shorter than 14 um are removed.
-     - tap check of the early sign-off run, power grid check on the first
-       placement run
+     - tap check of the early sign-off stage (``make early``), grid report of
+       the floorplan stage
    * - 12
      - The tap step removes rows only under macros, so about 50 taps and 104
        rail segments fall inside the keep-out, which is closed to cells and to
        M1 to M4.
      - serious
      - Rows are cut at the keep-out before taps and the grid are built.
-     - CI floorplan check (no instance and no M1 to M4 shape inside the square)
+     - floorplan check stage (``make check-floorplan``, no instance and no M1
+       to M4 shape inside the square)
    * - 13
      - The 970 ps stage budget left out the 5% derate, so a 930 ps path fails by
        about 45 ps.
      - medium
      - Budgets of 886 ps per stage and 657 ps after an SRAM read.
-     - SS timing report of the first placement run
+     - SS timing report of the placement stage
 
-The review also checked and found sound the 8-cycle hit path at ``NUM_MAD`` =
-10, in-order install for hits two or more lookups behind a miss, the epoch
-sweep against wraparound, deadlock freedom with every buffer full, the ARID and
-ordering scheme, the field and sum widths, pin counts per edge, macro areas,
-the 512-bit transport delay and the static drop through rails and via stacks.
+The review also checked and found sound the plan's 8-cycle hit path at
+``NUM_MAD`` = 10 (the RTL needs 7), in-order install for hits two or more
+lookups behind a miss, the epoch sweep against wraparound, deadlock freedom
+with every buffer full, the ARID and ordering scheme, the field and sum widths,
+pin counts per edge, macro areas, the 512-bit transport delay and the static
+drop through rails and via stacks.
 
 
 Further cases
 -------------
 
 A second reading of the plan, together with the design decisions that extend
-it, raised five more cases. They were fixed in the same way.
+it, raised five more cases (a to e), and the protocol models two more (f and
+g). They were fixed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +192,33 @@ it, raised five more cases. They were fixed in the same way.
      - Integration rule that the tiling engine's and rasterizer's logic facing
        the block resets with ``rst_n``, stated in doc/interface.rst and
        doc/integration.rst.
-     - none, a documented rule
+     - core_reset run, whose tiling engine and rasterizer models reset with
+       ``rst_n`` and fail on ``tc_ready`` or ``rs_valid`` high while it is
+       low
    * - e
      - Sixteen list blocks hold four unaligned 34-ID tiles, 136 IDs, which
        cannot cover 200 cycles of list latency at one hit per cycle.
      - serious
      - List blocks may hold up to 32 fill entries, enough for eight such tiles.
      - workload run with unaligned 34-ID lists
+   * - f
+     - A list block whose tile uses only beat 0 is released once its IDs are
+       out. A new read takes the entry, and its ARID, while beat 1 of the old
+       read is still due (model variant ``release_early``).
+     - serious
+     - A list block keeps its entry until both beats have arrived.
+     - model run ``axi``, with the variant ``release_early`` failing. Misses
+       run, case ``release_early``, whose memory model holds beat 1 back and
+       fails on an ARID reused while outstanding.
+   * - g
+     - With no list share, list blocks take every fill entry. The first ID of
+       the oldest block misses and waits for an entry that is never freed
+       (model variant ``no_list_cap``).
+     - serious
+     - List blocks hold at most 32 entries, and a lookup or list read needs
+       at least four free entries.
+     - model runs ``axi`` and ``axi_four_entries``, with the variant
+       ``no_list_cap`` failing. Misses run, case ``no_list_cap``.
 
 Any later change to the architecture gets the same review before it is made,
 and its cases are added here.

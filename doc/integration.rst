@@ -13,11 +13,14 @@ Clocks
 
 Each instance takes ``clk`` (1.0 GHz) and ``hclk`` (400 MHz). The two are
 asynchronous, and the block makes the crossings itself, so the top needs no
-relation between them. Every port is timed against the clock named for it in
-doc/interface.rst, as it arrives at the block's clock pin. No port of the block
-is on a divided clock. If the top derives ``hclk`` by division, it brings that
-divided clock itself to the ``hclk`` pin, so that the AHB ports are timed
-against the clock that launches and captures them.
+phase relation between them. The ``hclk`` period must stay above about 0.6
+``clk`` periods (it is 2.5 at the nominal frequencies), because the settle
+delay of the configuration crossing after a fabric reset relies on it. Every
+port is timed against the clock named for it in doc/interface.rst, as it
+arrives at the block's clock pin. No port of the block is on a divided clock.
+If the top derives ``hclk`` by division, it brings that divided clock itself to
+the ``hclk`` pin, so that the AHB ports are timed against the clock that
+launches and captures them.
 
 The top drives and receives the ports within the input and output delays of
 the specification's port budget table. The block's timing views hold its side
@@ -60,25 +63,31 @@ Pins and abstract
    * - edge
      - ports
    * - north
-     - ``m_axi_`` and ``tc_``
+     - ``m_axi_`` and ``tc_``, on M5, in the order the pin placer chose
    * - east
-     - ``rs_``, with ``rs_data`` in ascending bit order from south to north
+     - ``rs_``, on M4, with ``rs_data`` in ascending bit order from
+       ``rs_data[0]`` at the south, then ``rs_valid`` and ``rs_ready`` above
+       ``rs_data[543]``
    * - west
-     - ``ahb_``, ``clk``, ``rst_n``, ``hclk``, ``hresetn`` and scan
+     - ``ahb_``, ``clk``, ``rst_n``, ``hclk``, ``hresetn`` and scan, on M4, in
+       the order the pin placer chose
    * - south
      - none
 
-The rasterizer's pins should follow the same bit order so that the 544 wires
-run straight. The exact pin positions are in the LEF.
+The rasterizer's pins should follow the same bit order so that the 546 wires
+run straight. The north and west orders can change with each netlist, so the
+top takes the exact pin positions from the LEF of the release it uses.
 
 The block contains the keep-out for the SoC's thermal sensor and process
 monitor, a square of one fifth of the block's height centred 40% from its west
 edge and 55% from its south edge. It holds no cell of the block and no block
-wiring on M1 to M4. The block's signals cross it on M5 to M7, and its grid on M8
-and M9.
+wiring on M1 to M4. The block uses M5 to M9 over it, signals on M5 to M7 and
+its grid on M8 and M9.
 
-**To complete:** how the top's wiring reaches the sensor and monitor inside
-the square, given the block's M5 to M9 over it.
+The top must therefore reach the sensor and monitor with its own M1 to M4
+wiring, entering the square at its edge. The block reserves no M1 to M4
+channel from its boundary to the square, so that wiring has no path yet. This
+is an open integration point between the block and the top.
 
 
 Power
@@ -96,7 +105,9 @@ run are recorded in runs/.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout:
+``make handoff`` is to build the views below from a clean checkout into
+build/handoff. Neither the target nor the views exist yet, because the layout
+flow does not yet reach routing.
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +134,6 @@ The Liberty views hold the block's side of the port budgets and do not
 include paths inside the block, so the GPU's flat timing run reads the netlist
 and SPEF of each instance.
 
-**To complete:** the make target and the folder under build/ that hold the
-views.
-
 
 Software rule for pass changes
 ------------------------------
@@ -133,9 +141,11 @@ Software rule for pass changes
 Each instance has separate EPOCH, RECORD_BASE and STATUS registers. To start a
 new render pass the driver writes EPOCH (and RECORD_BASE where it changes) in
 every instance, then polls STATUS.PENDING in each until it reads 0, and only
-then lets the tiling engine send tiles of the new pass. Tiles already accepted
-finish with the old values. A pass change needs a write even when EPOCH keeps
-its value, because the write clears the entries cached under it.
+then lets the tiling engine send tiles of the new pass. The tiling engine also
+waits for ``tc_ready``, which covers the few cycles after a core reset in which
+PENDING can still read 0. Tiles already accepted finish with the old values. A
+pass change needs a write even when EPOCH keeps its value, because the write
+clears the entries cached under it.
 
 After a fabric reset the registers read 0 and the core takes those values, so
 the driver programs EPOCH and RECORD_BASE again and waits for PENDING as above.

@@ -214,9 +214,10 @@ at a ``clk`` edge at which valid and ready are both high.
   block's ``tc_ready`` is a register and does not depend on ``tc_valid`` in the
   same cycle. The rasterizer may drive ``rs_ready`` as it likes, for any number
   of cycles.
-* ``tc_ready`` is low while the tile queue is full, from the cycle after the
-  core sees a configuration request until it adopts the payload, and during and
-  after a core reset until the first adoption.
+* ``tc_ready`` is low while the tile queue is full and during a pass change,
+  from the edge after the core copies a configuration payload until right
+  after the adoption. It is also low during and after a core reset until the
+  first adoption.
 * Setups leave in tile order and in list order within a tile. The last setup of
   a tile has bit 536 set. A tile of count 0 produces nothing on ``rs_``.
 * ``rs_valid`` and ``tc_ready`` fall asynchronously when ``rst_n`` falls. This
@@ -232,9 +233,15 @@ beats on a 64-byte aligned address, either a list block or a record fill.
 * ``m_axi_arlen`` is the constant 8'd1 in every bit, because every read has two
   beats. ARSIZE (32 bytes), ARBURST (INCR), ARCACHE, ARPROT and ARLOCK are not
   ports, and the interconnect supplies them.
-* Once ``m_axi_arvalid`` is high it stays high, with address, ID and length
-  stable, until ``m_axi_arready``. The only exception is a core reset, which
-  clears ``m_axi_arvalid`` and ``m_axi_rready`` asynchronously.
+* ``m_axi_arvalid``, ``m_axi_araddr`` and ``m_axi_arid`` are registers. Once
+  ``m_axi_arvalid`` is high it stays high, with address, ID and length stable,
+  until ``m_axi_arready``. The only exception is a core reset, which clears
+  ``m_axi_arvalid`` and ``m_axi_rready`` asynchronously.
+* A two-entry skid buffer feeds the AR registers, so a read can leave at every
+  edge at which ``m_axi_arready`` is high.
+* After a tile command handshake at edge t, ``m_axi_arvalid`` can be high for
+  the tile's first list block from edge t+2, so the earliest AR handshake for
+  it is at t+3.
 * ``m_axi_arid`` is the fill buffer entry that the read owns. No ARID is reused
   until both beats of its read have been accepted, so at most 64 reads are
   outstanding and each has its own ID. The testbench must not rely on ARID
@@ -246,14 +253,18 @@ beats on a 64-byte aligned address, either a list block or a record fill.
   two beats of one ID come in order, and ``m_axi_rlast`` marks the second. The
   beat with ``rlast`` low holds bytes 0 to 31 and goes to ``u_fill0``, and the
   beat with ``rlast`` high holds bytes 32 to 63 and goes to ``u_fill1``.
-* ``m_axi_rready`` is a register and can be low in any cycle. It falls for a
-  cycle at a time while a read takes the fill SRAM that the next beat needs, and
-  while the R input buffer is full.
+* ``m_axi_rready`` is a register. Outside a core reset it is low only while the
+  two-entry R input buffer is full. That happens after a cycle in which the
+  beat at the head of the buffer was held back (a read had its fill SRAM) and a
+  new beat was taken. ``m_axi_rready`` rises at the edge that writes the head
+  beat, so it is low for exactly one cycle unless reads hold the head beat back
+  again.
 * A beat with ``m_axi_rresp`` other than OKAY is used as returned, whether it
   belongs to a list block or a record. The error counter increments once per
   such beat.
-* The block assumes a conforming interconnect. A beat whose ``rid`` names no
-  outstanding read, or an ``rlast`` on the wrong beat, has no specified outcome.
+* A beat whose ``rid`` has no read outstanding, or an ``rlast`` on the wrong
+  beat, is a protocol error of the interconnect, and its outcome is undefined.
+  The RTL writes such a beat into the entry that ``rid`` names.
 
 The record of ID i is read at ``record_base + i * 64`` (32-bit wrap). A list of
 ``count`` words (count at least 1) from word address a is read as the blocks from
@@ -335,18 +346,25 @@ whole register from ``ahb_hwdata[31:0]``. The register is chosen by
 Writes to read-only registers are ignored. A write to EPOCH or RECORD_BASE
 starts a pass change, even when it writes the value already held.
 
-PENDING reads 1 from the end of the data phase of a write to EPOCH or
-RECORD_BASE until the core has adopted the values written, and from the release
-of ``hresetn`` until the core has adopted the reset payload. Its reset value is
-therefore 1. A core reset sets it as well. Within four ``hclk`` cycles after
-``rst_n`` falls, PENDING reads 1, and it stays 1 until the core has pulled the
-current values again and adopted them. ``tc_ready`` stays low meanwhile.
+PENDING reads 1 from the data phase of a write to EPOCH or RECORD_BASE until
+the core has adopted the values written, and from the release of ``hresetn``
+until the core has adopted the reset payload. Its reset value is therefore 1.
+A read whose address phase is the data phase of such a write already returns
+the written value with PENDING at 1.
 
-Each lookup counts once, as a hit or a miss, when its compare completes. A
-lookup that hits an entry whose fill is still pending counts as a hit. The
-counters live in the core domain and reset with ``rst_n`` only. The AHB side
-reads a snapshot of all three, sampled in one core cycle, which lags the core
-by up to one snapshot round trip.
+A core reset sets PENDING as well. Within four ``hclk`` cycles after ``rst_n``
+falls PENDING reads 1, and it stays 1 until the core has pulled the current
+values again and adopted them. Before the pull arrives, for about 3 ``hclk``
+cycles and 1 ``clk`` cycle after the core reset asserts, PENDING can still read
+0, while ``tc_ready`` is already low.
+
+Each lookup counts once, as a hit or a miss, in the cycle after its compare
+edge. A lookup that hits an entry whose fill is still pending counts as a hit.
+The counters live in the core domain and reset with ``rst_n`` only. The AHB
+side reads a free-running snapshot of all three, sampled in the same core
+cycle. A counter read lags the core's counts by about 4 ``hclk`` and 4 ``clk``
+cycles. After a fabric reset the first snapshot arrives about 15 ``hclk``
+cycles after release, and the counters read 0 until then.
 
 
 Where requests meet
@@ -369,13 +387,15 @@ when such a sequential model misses, and the counters match it.
    * - case
      - outcome
    * - lookup right behind a miss in the same set, before the tag write
-     - sees the allocation as written. It hits if it has the same tag and
-       misses if its ID held the evicted way.
+     - sees the allocation as written, because the old word of the way being
+       written is masked. It hits if it has the same tag and misses if its ID
+       held the evicted way. No lookup is repeated.
+   * - miss right behind a miss in the same set
+     - never takes the way that the first miss is writing as its victim
+   * - lookup that would read the tags at the edge of a tag write
+     - starts one cycle later and reads the written word
    * - lookup two or more behind a miss in its set
      - reads the tag SRAMs after the write
-   * - lookup that would use a way about to be written
-     - replayed with any lookup behind it, counted once. The outcome is the
-       sequential one.
    * - two lookups of one ID in a row, the first a miss
      - one record read. MISS_COUNT and HIT_COUNT each increase by 1, and two
        equal setups leave in order.
@@ -395,13 +415,12 @@ Memory port and fill SRAMs
 
    * - case
      - outcome
-   * - retire read and R beat write on one fill SRAM at one edge
-     - the read goes first. The beat waits in the R input buffer and
-       ``m_axi_rready`` may fall for a cycle.
-   * - walker list read and R beat write on one fill SRAM
-     - as above, the read goes first
+   * - fill SRAM read (retire or list) and R beat write on one fill SRAM at
+       one edge
+     - the beat waits in the R input buffer, and ``m_axi_rready`` follows the
+       rule of the AXI section
    * - walker list read and retire read on one fill SRAM
-     - order free. Neither starves the other.
+     - the list read waits a cycle. Neither starves the other.
    * - list block read and record fill both waiting for AR
      - the fill goes first, unless the list read is already on the channel
    * - R beats of several reads
@@ -420,9 +439,8 @@ Configuration
    * - case
      - outcome
    * - EPOCH or RECORD_BASE write during traffic
-     - tiles accepted before the core sees the request finish with the old
-       values. ``tc_ready`` stays low from then until the new values are
-       adopted, and later tiles use them.
+     - tiles accepted up to and including the edge at which the core copies
+       the payload finish with the old values. Later tiles use the new ones.
    * - write while a pass change is in progress (during a drain)
      - accepted at once. The core finishes the change it copied and then makes
        a second one with the registers' values. PENDING stays 1 until the
@@ -436,12 +454,13 @@ Configuration
    * - AHB write while a crossing is pending
      - zero-wait OKAY. The register reads the new value at once and it is sent
        after the current handshake.
-   * - read right after a write to the same register
+   * - read in the data phase of a write to the same register
      - returns the written value
-   * - STATUS read right after an EPOCH or RECORD_BASE write
-     - PENDING reads 1
+   * - STATUS read in the data phase of an EPOCH or RECORD_BASE write, or
+       later
+     - PENDING reads 1 until the adoption
    * - counter read while counting
-     - returns a snapshot that lags by a few ``hclk`` cycles. Successive reads
+     - returns the latest snapshot, with the lag given above. Successive reads
        never go backwards, except when the counter wraps or either domain
        resets.
 
@@ -464,9 +483,10 @@ Resets
        keeps working and EPOCH and RECORD_BASE keep their values.
    * - first cycle after ``rst_n`` rises
      - ``tc_ready`` is low. It rises once the core has pulled and adopted the
-       current EPOCH and RECORD_BASE, and the first tile then runs with the
-       values software reads back. ``m_axi_arvalid`` and ``rs_valid`` stay low
-       until there is a read or a setup.
+       current EPOCH and RECORD_BASE (the specification's Core reset section
+       gives the time), and the first tile then runs with the values software
+       reads back. ``m_axi_arvalid`` and ``rs_valid`` stay low until there is a
+       read or a setup.
    * - core reset during a pass change
      - after release the core serves the pending request and its pull, and ends
        with the registers' values
@@ -475,8 +495,10 @@ Resets
        what it holds, then adopts epoch 0 and record base 0 after a drain.
        Counters read 0 until the first snapshot after release, then the core's
        counts.
-   * - fabric reset during a drain
-     - the core completes the change it copied, then adopts the reset payload
+   * - fabric reset during a pass change (request held or drain running)
+     - the core first adopts the old values whole, then the reset payload,
+       with a drain and sweep for each. Tiles accepted in between use the old
+       values.
    * - AHB transfer while ``hresetn`` is low
      - ``ahb_hreadyout`` high with OKAY, the transfer is ignored, and a read
        returns 0. The bus is in reset too and should issue none.

@@ -37,8 +37,8 @@ Normal operation runs as follows:
 * Each lookup enters the retire queue in list order. The queue is bypassed
   when it is empty. A miss leaves the queue once both beats of its record have
   arrived and it is at the head. It reads the fill SRAMs, and its record is
-  written into the data
-  SRAMs as it passes, so the data store always follows the retire order.
+  written into the data SRAMs as it passes, so the data store always follows
+  the retire order.
 * The decoder unpacks the record. ``NUM_MAD`` multiply-add units rebase the
   five constants to the tile origin, and the setup leaves on ``rs_``.
 * A 32-bit AHB-Lite slave on ``hclk`` holds the epoch, ``record_base``, a status
@@ -55,13 +55,15 @@ ID bits 23:6. Each tag SRAM word is ``{epoch[2:0], tag[17:0]}`` (epoch in bits
 20:18). The 256 valid bits and the 64 x 3 pseudo-LRU bits are flops.
 
 The victim of a miss is the lowest-numbered invalid way of the set, else the
-pseudo-LRU way. The pseudo-LRU state of a set is a tree of three bits ``p``.
-``p[0]`` selects the pair (0 for ways 0 and 1, 1 for ways 2 and 3), ``p[1]``
-the way within pair 0 and ``p[2]`` the way within pair 1, so the pseudo-LRU way
-is ``{p[0], p[0] ? p[2] : p[1]}``. A hit or an allocation touches its
-way ``w``, which sets ``p[0]`` to ``~w[1]`` and the bit of pair ``w[1]`` to
-``~w[0]``. Valid and pseudo-LRU bits reset to 0 with the core. A replayed
-lookup touches only when it completes.
+pseudo-LRU way. A way that holds an entry of an earlier epoch counts as valid
+for this choice, so it is not preferred. The pseudo-LRU state of a set is a
+tree of three bits ``p``. ``p[0]`` selects the pair (0 for ways 0 and 1, 1 for
+ways 2 and 3), ``p[1]`` the way within pair 0 and ``p[2]`` the way within pair
+1, so the pseudo-LRU way is ``{p[0], p[0] ? p[2] : p[1]}``. A hit or an
+allocation touches its way ``w``, which sets ``p[0]`` to ``~w[1]`` and the bit
+of pair ``w[1]`` to ``~w[0]``. Valid and pseudo-LRU bits reset to 0 with the
+core. Both are written at edge 1 of a lookup (see Pipeline) and are seen by the
+next lookup's compare.
 
 Units
 ~~~~~
@@ -74,23 +76,25 @@ Units
      - job
    * - ``pfu_list_walker``
      - tile queue (8 tiles), list block reads in at most 32 fill entries, ID
-       extraction, tile and last-in-tile tags
+       extraction from two 8-word segment registers, tile and last-in-tile
+       tags
    * - ``pfu_axi_read``
-     - AR arbitration (fills first), two-entry R input buffer, beat writes into
-       the fill SRAMs
+     - four-deep fill queue, AR arbitration (fills first) with a two-entry
+       skid, two-entry R input buffer, beat writes into the fill SRAMs
    * - ``pfu_tag_lookup``
-     - tag SRAMs, compare with forwarding, valid and pseudo-LRU bits, miss
-       allocation, tag write, epoch sweep, pass changes
+     - tag SRAMs, compare with forwarding and masking, valid and pseudo-LRU
+       bits, miss allocation, tag write, epoch sweep, pass changes
    * - ``pfu_fill_buffer``
      - fill SRAMs, entry state, free list, fill SRAM port arbitration
    * - ``pfu_retire``
-     - retire queue (64 entries) in list order, issue to the datapath
+     - retire queue (64 entries and a head register) in list order, issue to
+       the datapath
    * - ``pfu_data_store``
      - data SRAMs, the 512 data registers, install writes
    * - ``pfu_decode``
      - unpack, sign extension, operand registers
    * - ``pfu_rebase``, ``pfu_mad``
-     - ``NUM_MAD`` multiply-add units in at most three stages
+     - ``NUM_MAD`` multiply-add units in two stages
    * - ``pfu_out_port``
      - output register, three-entry output buffer, ``rs_`` handshake
    * - ``pfu_ahb_regs``, ``pfu_cdc``
@@ -98,10 +102,10 @@ Units
        counters
 
 The first five rows are the control units, the next four the datapath and the
-last the fabric side with the crossings. Control asserts
-``issue_valid`` only in a cycle where the datapath's registered ``issue_ready``
-is high. ``issue_ready`` high guarantees that the read data can be captured at
-the next edge.
+last the fabric side with the crossings. Control asserts ``issue_valid`` only
+in a cycle where the datapath's registered ``issue_ready`` is high, and
+``issue_ready`` high guarantees that the read data can be captured at the next
+edge (see Pipeline).
 
 
 Formats
@@ -308,22 +312,37 @@ on a write. The design therefore captures read data in the next cycle and never
 relies on it being held. Every macro is single ported, so each does one
 read or one write per edge.
 
-The fill buffer has 64 entries. A read owns its entry from the moment its AR is
-issued until its data is used, so R data never waits for space. List blocks
-hold at most ``LIST_ENTRY_LIMIT`` = 32 entries at a time, which leaves at least
-32 to misses. A miss allocates the lowest free entry.
+The fill buffer has 64 entries. A read owns its entry from its allocation
+until its data has been used, so R data never waits for space. The rules are:
+
+* A miss takes the lowest free entry, at edge 2 of its lookup. A list block
+  takes the highest, so the two never collide in one cycle.
+* A lookup starts, and a list block read is requested, only while at least four
+  entries are free. A lookup in flight therefore always finds an entry, and
+  when few are free the misses get them and the list read waits.
+* List blocks hold at most ``LIST_ENTRY_LIMIT`` = 32 entries at a time. There is
+  no other split between the two users.
+* A list block keeps its entry until both of its beats have arrived, even when
+  the tile uses only beat 0, so an entry is never freed with a beat still due.
+* A miss frees its entry at its issue edge, when it reads the fill SRAMs.
+
+Deadlock freedom needs only one entry outside the list share, and the limit of
+32 is a throughput choice (see List prefetch sizing).
+
+The walker reads one beat of a list block (one fill SRAM) at a time into two
+8-word segment registers. It may hand out IDs from beat 0 before beat 1 has
+arrived, but only from its oldest block.
 
 
 Pipeline
 --------
 
 We count edges from edge 0, at which the tag SRAMs capture the set index of a
-lookup. For a hit with no backpressure and no earlier miss in the retire queue
-at ``NUM_MAD`` = 10:
+lookup. For a hit with no backpressure and no earlier miss in the retire queue:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 12 80
+   :widths: 8 14 78
 
    * - edge
      - stage
@@ -334,7 +353,7 @@ at ``NUM_MAD`` = 10:
    * - 1
      - compare
      - hit and way, with the previous lookup's allocation forwarded. Valid and
-       pseudo-LRU updates. For a miss the fill entry, victim way and tag write.
+       pseudo-LRU updates. For a miss the victim way and the tag write.
    * - 2
      - issue
      - retire queue bypassed when empty. Data SRAMs capture ``{set, way}``, or
@@ -347,23 +366,42 @@ at ``NUM_MAD`` = 10:
      - decode
      - transport east past the keep-out. Fields unpacked, sign extended and
        registered.
-   * - 5 to 7
-     - rebase
-     - products and sums for the five constants.
-   * - 8
+   * - 5
+     - rebase 1
+     - products and first sums for the five constants
+   * - 6
+     - rebase 2
+     - final sums into the setup register, already in ``rs_data`` order
+   * - 7
      - output
      - output register at the east edge. ``rs_valid`` is high from this edge.
 
-Stages 3 to 8 advance under one stage enable, applied through clock gates. The
-rasterizer's ``rs_ready`` reaches the pipeline only through the registered
-state of the three-entry output buffer, and the datapath raises
-``issue_ready`` only when the enable for the next edge is already known.
+The rebase takes two stages, which is all that timing needs. The edges are the
+same at every ``NUM_MAD``. At 5 each unit forms A X + C in the decode stage and
+adds B Y in rebase stage 1.
+
+Stages 3 to 7 advance under one enable, ``advance``, applied through clock
+gates. ``advance`` is high while the three-entry output buffer is not full or
+no setup is arriving from rebase stage 2, and it is formed from registered
+state only, so ``rs_ready`` never reaches the pipeline directly.
+``issue_ready`` is a register, set only when the output register and the
+buffer will hold at most two setups of their four places. A read issued while
+it is high therefore finds ``advance`` high at the next edge.
+
+A lookup starts only when the retire queue has a place for it, which it
+reserves at the start, when the fill entry rule of Memories allows it and when
+the fill queue holds at most one fill. The compare and issue stages therefore
+never stall, and the tag SRAM outputs never need to be held. The retire queue
+has 64 entries and a head register. Each entry keeps a 3-bit tile slot, and the
+tile's X and Y stay in the tile queue. A tile keeps its tile queue slot until
+its last ID has issued, after which ``tc_ready`` can rise again.
 
 A miss runs as follows, with t its issue edge:
 
 * Edge 1 of its lookup registers the allocation, and the tag SRAM of the victim
-  way is written at edge 2. No lookup starts at that edge. The fill's AR request
-  is queued at edge 1.
+  way is written at edge 2 in place of a lookup (see Hazards).
+* At edge 2 the miss takes its fill entry and enters the four-deep fill queue
+  towards the AR channel.
 * The beats are written into ``u_fill0`` (beat 0) and ``u_fill1`` (beat 1,
   marked by ``rlast``) at the entry named by ``rid``.
 * Once the miss is at the head of the retire queue and both beats are in, it
@@ -383,33 +421,41 @@ Hazards
 
 Four hazards are handled in control:
 
-* Forwarding. A miss writes its tag at edge 2, after the next lookup has read
-  the tags at edge 1. The compare of that next lookup therefore takes the
-  allocation (set, way, tag, epoch) of the previous lookup in place of the SRAM
-  word for that way. Valid and pseudo-LRU bits are flops updated at edge 1, so
-  they are current. A second lookup of the same ID thus hits the pending
-  entry, and a lookup of the evicted ID no longer matches its old way.
-* Replay. A lookup that would use a way about to be written, with a tag read
-  older than the write, is replayed. It and any lookup behind it are looked up
-  again after the write, so list order holds. The counters count a replayed
-  lookup once, when it completes.
+* Forwarding and masking. A miss writes its tag at edge 2, after the next
+  lookup has read the tags at edge 1. The compare of that next lookup therefore
+  takes the allocation (set, way, tag, epoch) of the previous lookup in place of
+  the SRAM word of the way being written, so the old word is masked. A lookup
+  whose tag equals the allocation hits the way being written, which is a hit
+  behind its own miss, and a lookup of the evicted ID no longer matches its old
+  way. Valid and pseudo-LRU bits are flops updated at edge 1, so they are
+  current, and a miss never picks the way being written as its victim.
+* Tag write slot. The lookup that would read the tags at the edge of a tag
+  write starts one cycle later and reads the written word. No lookup is ever
+  repeated, so each is counted once.
 * Install slot. A miss issued at t writes the data SRAMs at t+2, so control
   does not assert ``issue_valid`` at t+2.
 * Same index after a miss. A hit to the same ``{set, way}`` as a miss issued at
   t must not issue at t+1, because it would read the data SRAMs before the
-  install write at t+2. Its earliest issue is t+3. Hits to other indices may
-  issue at t+1.
+  install write at t+2. Its earliest issue is t+3. Hits to other indices, and
+  other misses, may issue at t+1.
 
 With these rules the cache behaves as if lookups ran one at a time in list
 order. A record read leaves for exactly the IDs that such a sequential model,
-with the replacement rule above, finds missing.
+with the replacement rule above, finds missing. The plan repeated a lookup
+that had matched the old word of a way being written. The masking above makes
+that replay unnecessary, and the RTL has none (see Protocol models).
 
-The fill SRAMs are shared by three users. A retire read takes both of them for
-an edge, and a walker list read or an R beat write takes one. Reads go
-first, and the beat waits in the two-entry R input buffer, so ``m_axi_rready``
-can fall for a cycle at a time. Between a retire read and a walker read the
-order is free. Neither can starve the other, because the walker reads a fill
-SRAM at most once per eight IDs and retire reads follow misses, which need IDs.
+The fill SRAMs have three users. A retire read takes both of them for an edge,
+and a walker list read or an R beat write takes one. The priorities are:
+
+#. a retire read, which always goes first,
+#. a walker list read, which retries in the next cycle when it loses,
+#. an R beat write, which waits in the two-entry R input buffer.
+
+Neither read user starves the other, because the walker reads a fill SRAM at
+most once per eight IDs, and retire reads follow misses, which need IDs from
+the walker. A beat held back costs ``m_axi_rready`` a cycle, as
+doc/interface.rst states.
 
 
 Throughput and latency
@@ -421,31 +467,44 @@ other user on a pure hit stream. A miss costs one lookup slot (its tag write)
 and one issue slot (its install), plus the wait for its fill when the fill is
 at the head of the retire queue.
 
-A hit is in the output register at edge 8, eight cycles after its lookup
-starts, against the bound of 9. The testbench counts the edges from the one at
-which the tag SRAMs capture the lookup's set index to the one that loads its
-setup into the output register, after which ``rs_valid`` is high.
+A hit with no backpressure and no earlier miss in the retire queue is in the
+output register at edge 7, seven cycles after its lookup starts, against the
+bound of 9. The testbench counts the edges from the one at which the tag SRAMs
+capture the lookup's set index to the one that loads its setup into the output
+register, after which ``rs_valid`` is high. Issue is in order at one per cycle,
+so a backlog left by earlier misses persists while hits keep arriving, and such
+hits take longer than 9 cycles. The requirement exempts hits behind an earlier
+miss.
+
+At the ports the walker latency W adds to this. W is counted from the
+handshake of the ``rlast`` beat of a list block to edge 0 of the first lookup
+from that block, and it is 4 cycles. With the handshake at t the beat enters
+the R input buffer, it is written into ``u_fill1`` at t+1, the walker reads the
+fill SRAM at t+2 and loads the ID register at t+3, and t+4 is edge 0.
+
+When the block's first ID is in beat 0 and the list continues into beat 1, the
+walker does not wait for ``rlast``, and W counts from the handshake of beat 0.
+The first setup of an isolated block whose IDs all hit is therefore on
+``rs_valid`` no later than W + 7 = 11 cycles after that beat handshake, against
+the bound W + 9 = 13.
 
 ``NUM_MAD`` is a top parameter from 5 to 10. ``SETUP_CYCLES`` is 1 at 10 and 2
 below. With 2, each multiply-add unit computes two products in consecutive
 cycles, the datapath drops ``issue_ready`` in the cycle after each issue, and
 the walker extracts one ID every second cycle. Lookups then arrive at the rate
-at which the datapath takes them, no hit waits in the retire queue, and the
-latency of each hit stays within the bound instead of growing with its place in
-a run. Values 6 to 9 give the rate of 5.
-
-**To complete:** the edge at which a hit is in the output register at
-``NUM_MAD`` = 5 is ___ (8 or 9, as the RTL's rebase fixes it).
+at which the datapath takes them, no hit waits in the retire queue, and each
+hit is in the output register at edge 7 as at 10, with one setup every second
+cycle. Values 6 to 9 give the rate of 5.
 
 List prefetch sizing
 ~~~~~~~~~~~~~~~~~~~~
 
-For one ID per cycle, the data of a tile must be back before the walker
-reaches it. We write L for the list latency, counted from the AR handshake to
-the first R beat. D is the walker's own part of a round trip. It runs from a
-queue slot freeing to the AR handshake of the next tile's first block (tile
-command handshake, queueing and AR arbitration), and adds the second beat, the
-fill SRAM write and the walker's read and extraction. A tile enters the queue when
+For one ID per cycle, the data of a tile must be back before the walker reaches
+it. We write L for the list latency, counted from the AR handshake to the first
+R beat. D is the walker's own part of a round trip. It runs from a queue slot
+freeing to the AR handshake of the next tile's first block (tile command
+handshake, queueing and AR arbitration), and adds the second beat and the
+walker latency W (fill SRAM write, walker read and ID register). A tile enters the queue when
 the tile eight ahead of it finishes, so the walker has seven tiles of N IDs to
 work through while the new tile's list is fetched. Full rate needs
 
@@ -454,7 +513,20 @@ work through while the new tile's list is fetched. Full rate needs
 The design point is L = 200 cycles with tiles of 32 IDs or more. Then 7 x 32 =
 224, so D must be at most 24 cycles.
 
-**To complete:** D in the RTL is ___ cycles.
+In the RTL D is about 24 cycles, which just meets the design point. W = 4 of
+it follows the block's last beat, the second beat takes one cycle, and the
+earliest AR handshake comes three cycles after the command handshake (see
+doc/interface.rst). The remainder covers the release of the finished tile's
+slot after its last issue, the command handshake, and the wait of the new
+tile's first block read behind the reads of the tiles ahead of it. We have
+measured the remainder only as part of the whole:
+
+* The control unit harness streams hits from tiles of 32 and 34 IDs, at least
+  230 IDs in any seven tiles, so the formula allows L up to 230 - 24 = 206
+  cycles. Full rate (1,000 setups per 1,000 cycles) holds to about 210 cycles
+  of list latency, and the rate falls to 992 at 220 and 912 at 240.
+* On 2-ID tiles at 200 cycles the harness gives 70 setups per 1,000 cycles,
+  against 71 from the formula below with D = 24.
 
 The fill entries bound the other side. A list of N IDs spans at most
 ``ceil((N + 15) / 16)`` blocks, which is 3 for 32 or 33 IDs and 4 for 34 to 49
@@ -473,7 +545,7 @@ only ``L + D`` cycles after tile i finishes, so the rate for tiles of N IDs is
 
 With L = 200 and D = 24 this is 71 setups per 1,000 cycles for 2-ID tiles, 276
 for 8 IDs, 533 for 16 IDs and 973 for 31 IDs. The short_tiles run checks the
-measured rate against this formula with the RTL's D.
+measured rate against this formula with D = 24.
 
 With ``SETUP_CYCLES`` = 2 the walker needs half the lookahead, and the same
 sizing gives the full rate of one setup per two cycles for tiles of 16 IDs or
@@ -488,25 +560,27 @@ payload ``{epoch, record_base}`` to the core by a four-phase request and
 acknowledge handshake. The payload is frozen while the request is high. A
 write that arrives meanwhile updates the register that software reads and sets
 a resend bit, and the payload is sent again once the acknowledge has fallen.
-STATUS.PENDING is set by the write and clears when the core has adopted the
-registers' current values.
 
-The core copies the payload once, when it sees the request (``cfg_pending``),
-into its next-pass registers. It then:
+The core copies the payload into its next-pass registers at the edge at which
+it first sees the request (``cfg_pending``). It then:
 
-#. lowers ``tc_ready`` and takes no further tile command,
+#. lowers ``tc_ready`` at the following edge and takes no further tile
+   command,
 #. waits until the tile queue, the walker (no list read outstanding), the
    lookup stages and the retire queue are empty and no fill is outstanding,
-#. sweeps the 64 sets, reading all four ways at once, and clears the valid bit
-   of each entry whose stored epoch equals the new epoch,
-#. adopts the epoch and ``record_base`` together, pulses ``cfg_done`` and
-   completes the handshake.
+#. sweeps the 64 sets in 64 cycles, reading all four ways at once, and clears
+   the valid bit of each entry whose stored epoch equals the new epoch,
+#. adopts the epoch and ``record_base`` together 65 cycles after the drain has
+   completed, pulses ``cfg_done``, completes the handshake and accepts tiles
+   again from the next edge.
 
-Entries cleared by the sweep are eight or more passes old. A RECORD_BASE write
-alone sweeps with the unchanged epoch, so it clears every entry of the current
-pass. Tiles accepted before the core saw the request finish with the old
-values. Software waits for STATUS.PENDING to read 0 before sending tiles of the
-new pass.
+Entries cleared by a sweep to a new epoch are eight or more passes old. The
+sweep runs even when the epoch is unchanged, so a RECORD_BASE write alone
+clears every entry of the current pass. The sweep clears only valid bits, and
+the old tag words stay in the tag SRAMs. Two valid ways of a set can therefore
+hold the same tag under different epochs, and only the same tag and epoch in
+two valid ways is an error. doc/integration.rst gives the software rule for
+pass changes.
 
 
 Clocks and resets
@@ -532,16 +606,23 @@ The clocks are asynchronous. Three crossings join them, each with
 * The configuration crossing carries the 29-bit payload ``{epoch,
   record_base[31:6]}`` from the fabric to the core by request and acknowledge.
 * The pull is a level from the core asking the fabric for the current payload.
-* The counter snapshot carries the three 32-bit counters, sampled in one core
-  cycle, from the core to the fabric by request and acknowledge. It runs
-  freely, so a counter read lags the core by up to one snapshot round trip.
+* The counter snapshot carries the three 32-bit counters, sampled in the same
+  core cycle, from the core to the fabric by request and acknowledge. It runs
+  freely, and doc/interface.rst gives the lag that a counter read sees.
 
 A payload is stable for the whole time its request is high, and it is captured
 only after the request has passed the synchronizer. The constraints bound all
 paths between the clocks, synchronizer inputs and payloads alike, to one period
 of the receiving clock rather than cutting them.
 
-**To complete:** a snapshot round trip is ___ ``hclk`` cycles in the RTL.
+When the acknowledge arrives, the fabric side compares the core's copy with
+the payload it sent. A mismatch means that the acknowledge belongs to a request
+cut short by a fabric reset, and the current values are sent again (the echo
+retry). PENDING is the OR of four terms: the shadow pending bit set by a write,
+the echo retry, the raised request and the synchronized pull.
+
+Neither side's reset drops its own acknowledge. The fabric reset clears only
+the fabric's request lines.
 
 Core reset
 ~~~~~~~~~~
@@ -564,17 +645,18 @@ releases two ``clk`` edges after ``rst_n`` rises.
 * The fabric side runs on. Its registers keep their values, and counter reads
   return the last snapshot until the core sends snapshots again.
 
-The core raises the pull from the assertion of its reset until it next copies
-a payload. The fabric side answers with a normal request carrying the current
-register values, once no handshake is in progress. After release the core
-drains (nothing is in flight), sweeps and adopts as in a pass change.
-``tc_ready`` stays low until that first ``cfg_done``, so the core resumes with
-the values software reads back. The synchronized pull sets PENDING, which reads
-1 within four ``hclk`` cycles after ``rst_n`` falls and until the adoption. A
-request that was high when the core reset is served after release as well.
+``cfg_pull`` is 1 from the assertion of the core reset until the core next
+copies a payload. The fabric side answers with a normal request carrying the
+current register values, once no handshake is in progress. After release the
+core drains (nothing is in flight), sweeps and adopts as in a pass change.
+``tc_ready`` stays low until that first adoption, so the core resumes with the
+values software reads back. A request that was high when the core reset is
+served after release as well.
 
-**To complete:** ``tc_ready`` rises ___ ``clk`` cycles after ``rst_n`` rises,
-with ``hclk`` at 400 MHz.
+``tc_ready`` therefore rises once the core has pulled and adopted its
+configuration, about 4 ``hclk`` cycles plus the 65-cycle sweep after the
+release. The core_reset run checks that it rises but does not yet record the
+time as a figure.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -586,16 +668,19 @@ and the first transfer after release is accepted. While ``hresetn`` is low,
 
 * EPOCH and RECORD_BASE return to 0, and the fabric side of the crossings
   resets. The core is not reset and keeps working with the values it holds.
-* After release the fabric side sends the reset payload (epoch 0, record base 0)
-  as if it had been written, and PENDING reads 1 until the core adopts it. The
-  core drains, sweeps and adopts, so it converges to what software reads back.
-* A request is raised only while the synchronized acknowledge is low, so a core
-  still finishing an earlier handshake completes it with its own copy first.
-* The counters read 0 until the first snapshot after release arrives, and then
-  show the core's counts, which the fabric reset does not clear.
+* For 8 ``hclk`` edges after release no new request starts. This settle delay
+  lets a request that the reset cut short leave the core's synchronizer, so the
+  core copies the old values whole or not at all.
+* The fabric side then sends the reset payload (epoch 0, record base 0) as if
+  it had been written. The core drains, sweeps and adopts, so it converges to
+  what software reads back.
+* When the reset falls during a held request, the core first adopts the old
+  values and then the reset payload, with two drains and sweeps. Tiles
+  accepted in between use the old values, whole.
+* The counters keep counting in the core and are not cleared.
 
-Software must program EPOCH and RECORD_BASE again after a fabric reset and
-wait for PENDING to read 0.
+The settle delay is long enough for the clock ratios that doc/integration.rst
+allows, with the constraints' bounds on the crossing paths.
 
 
 Scan mode
@@ -635,8 +720,10 @@ figure, which is recorded in runs/.
 The keep-out for the SoC's thermal sensor and process monitor is a square of
 H/5 = 28.2 um centred at 0.4 W and 0.55 H (90.4, 77.6 um). It spans about x 76
 to 104 and y 63 to 92. It is a placement blockage with routing blockages on M1
-to M4. Rows are cut at its edges before taps and the grid are built, so no tap,
-rail or via lands inside. Signals cross it on M5 to M7.
+to M4. Rows are cut at its edges before taps and the grid are built, and the
+rows that only touch it are cut as well, so no tap, rail or via lands inside.
+The block uses M5 to M9 over it, signals on M5 to M7 and the grid on M8 and
+M9.
 
 Macros
 ~~~~~~
@@ -699,10 +786,16 @@ Pins
      - 0
      -
 
-On the east edge ``rs_data`` runs in ascending bit order from south to north.
+The east pins stand on M4 at one fixed pitch of M4 tracks, centred on the
+edge. ``rs_data`` runs in ascending bit order from ``rs_data[0]`` at the south
+end, and ``rs_valid`` and then ``rs_ready`` sit above ``rs_data[543]`` at the
+north end. The bit-slice columns take their heights from these pins.
 
-**To complete:** the positions of ``rs_valid`` and ``rs_ready`` on the east edge
-and the order on the north edge, from the pin script.
+The north edge carries every ``m_axi_`` and ``tc_`` port, on M5, and the west
+edge the ``ahb_``, clock, reset and scan ports, on M4. The floorplan script
+fixes only the edge of these ports. The pin placer chooses their order within
+the edge from the logic behind them, so the order can change with the netlist,
+and the LEF gives the positions.
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -849,7 +942,9 @@ with errors. Each run ends in ``BENCH PASS``.
        tiles of count 0
    * - ``+test=misses``
      - misses with out-of-order, interleaved and error returns, error counter
-       and STATUS.RERR, data used as returned
+       and STATUS.RERR, data used as returned, cases ``release_early`` (beat 1
+       of a block used only in beat 0 held back) and ``no_list_cap`` (every ID
+       a miss while list blocks fill their share)
    * - ``+test=backpressure``
      - backpressure on every port, including ``rs_ready`` dropped in the cycle
        after a hit read and after a miss read
@@ -889,15 +984,83 @@ Other checks:
 * a scan shift simulation through all twelve chains,
 * a short four-state simulation in which no control output is unknown after
   reset,
-* two protocol models run by ``make model``, one of the list and fill traffic
-  on the AXI channel with the retire ordering and one of the lookup pipeline
-  with its tag-ahead, data-behind update, each at the smallest size at which
-  requests collide,
+* two protocol models run by ``make model`` (see Protocol models),
 * equivalence of each netlist to the RTL, and the sign-off checks.
 
-**To complete:** what the protocol models found, what their writer had to
-decide, what each model leaves out, and the tests made from their
-counterexamples.
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check where requests meet on one resource, each at the
+smallest size at which they collide. The message model covers the list and
+fill reads on the AXI channel with their fill entries and the retire order.
+The pipeline model covers the lookup pipeline cycle by cycle, with its tag
+update ahead of the data install. model/murphi/README.rst gives their sizes,
+state counts and run times, and ``make model-counterexamples`` runs the
+variants that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - variant
+     - failure found
+     - bench case
+   * - ``no_forward``
+     - without forwarding, one ID twice in a row leaves two valid ways with
+       its tag
+     - ``same_id_twice`` in the review run
+   * - ``no_replay``
+     - with forwarding but neither replay nor masking, a lookup right behind a
+       miss matches the old word of the evicted way and reads another ID's
+       record
+     - ``evict_forward`` in the review run
+   * - ``no_same_index``
+     - a hit issued right after its own miss reads the data SRAMs before the
+       install
+     - ``hit_behind_own_miss`` in the review run
+   * - ``release_early``
+     - a list block freed once its IDs are out leaves its entry with beat 1
+       still due, and a new read takes the ARID
+     - ``release_early`` in the misses run
+   * - ``no_list_cap``
+     - with no list share, list blocks take every entry and a miss of the
+       oldest block waits forever
+     - ``no_list_cap`` in the misses run
+
+Writing the models fixed these points, which the sections above state:
+
+* a list block keeps its entry until its last beat, and IDs may leave from
+  beat 0 early, but only from the oldest block,
+* deadlock freedom needs one entry outside the list share, so the limit of 32
+  is a throughput choice,
+* a list read and a miss allocated in one cycle must get different entries,
+  hence the lowest free entry for misses and the highest for list blocks,
+* fills before list reads on the AR channel is a latency choice that no check
+  depends on,
+* a lookup starts only when a retire queue place and a fill entry are sure,
+  so the compare never stalls,
+* the sweep clears only valid bits, and a way of an old epoch counts as valid
+  for the victim choice,
+* the same-index rule holds back hits only.
+
+The models left open whether a lookup that matches the old word of the way
+being written is replayed or the old word is masked. The RTL masks it, and
+the pipeline_masked run (``FORWARD`` = 2, ``REPLAY`` = 0) shows that scheme
+correct. The pipeline, pipeline_deep and pipeline_two_sets runs check the
+replay scheme, which the RTL does not use, so only pipeline_masked, at one set,
+covers the design as built.
+
+The models leave out the following:
+
+* the message model treats the R input buffer, the fill SRAM port and
+  ``rready`` as one atomic write per beat, and has no error responses and no
+  core reset,
+* the pipeline model has 2 ways with a one-bit pseudo-LRU, one or two sets and
+  two epochs, runs the sweep as one step and has no counters,
+* in the pipeline model fills complete and the walker offers IDs in any cycle,
+  and the datapath appears only as ``issue_ready`` and the install delay,
+* the message model allocates one fill entry at a time, so the separation of
+  a miss and a list read in one cycle is not checked.
 
 
 RTL freeze
