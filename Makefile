@@ -14,6 +14,7 @@ help:
 
 # TOOL BINDINGS AND STAGE RECIPES
 -include tools/tools.mk
+-include tools/sim.mk
 
 # LAYOUT STAGES
 -include flow/flow.mk
@@ -23,6 +24,9 @@ help:
 
 # PROTOCOL MODELS
 -include model/model.mk
+
+# OWN CHECKS OF NETLISTS
+-include tests/tests.mk
 
 # SIGN-OFF
 SIGNOFF ?= signoff
@@ -47,6 +51,10 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
+	$(MAKE) scan-sim
+	$(MAKE) scan-sim-bad
 	$(MAKE) equiv EQUIV_NETLIST=$(PD_DIR)/5_place.v
 	$(MAKE) early
 	@echo "ci: all stages passed"

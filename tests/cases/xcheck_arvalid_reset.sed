@@ -1,0 +1,1 @@
+s/^\(\s*m_axi_arvalid <= \)1'b0;/\1m_axi_arvalid;/
