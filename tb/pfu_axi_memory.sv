@@ -25,6 +25,8 @@ module pfu_axi_memory (
     longint due;
     int sent;
     bit list;
+    bit held;                             // waits for release_records
+    longint number;                       // order of its AR handshake
   } read_t;
 
   // SETTINGS
@@ -39,6 +41,12 @@ module pfu_axi_memory (
   int error_percent = 0;
   bit interleave = 0;
   bit reorder = 0;                       // any due read may go first, not only the oldest
+  bit hold_records = 0;                  // record reads taken now wait for release_records
+  bit hold_lists = 0;                    // list reads go one at a time, as described below
+  int list_hold_min = 30;
+  int list_hold_max = 200;
+  logic [31:0] beat1_hold_address = '1;  // beat 1 of this block waits beat1_hold_cycles
+  int beat1_hold_cycles = 0;
 
   // STATE
   read_t reads [$];
@@ -48,14 +56,68 @@ module pfu_axi_memory (
   logic [5:0] ar_id;
   logic [7:0] ar_length;
   bit started = 0;
+  longint read_number = 0;
+  longint beat1_due [64];
+
+  // HELD LIST READS
+  // With hold_lists only the oldest list read is served. It waits list_hold_min cycles after
+  // becoming the oldest, then until 8 cycles after another read's beat 0, or list_hold_max cycles
+  // in all. The walker waits on its block meanwhile while another entry's beat 0 is written.
+  longint list_current = -1;
+  longint list_since = 0;
+  longint list_other_beat0 = -1;
+  bit list_held_arids [64];
 
   // STATISTICS
   int interleaved = 0;                   // beats sent between the two beats of another read
   int reordered = 0;                     // reads completed before an older one started
   int error_beats_sent = 0;
+  int lists_held = 0;                    // held list reads released after another beat 0
+  int beat1_holds = 0;
+  int list_peak = 0;                     // most list reads outstanding at once
 
   function automatic bit idle();
     return reads.size() == 0 && !rvalid;
+  endfunction
+
+  function automatic int held_list_entries();
+    int count = 0;
+    foreach (list_held_arids[i])
+      count += list_held_arids[i];
+    return count;
+  endfunction
+
+  function automatic void release_records(int count);
+    foreach (reads[i])
+      if (reads[i].held && count > 0) begin
+        reads[i].held = 0;
+        reads[i].due = cycle;
+        count--;
+      end
+  endfunction
+
+  function automatic int held_records();
+    int count = 0;
+    foreach (reads[i])
+      count += reads[i].held;
+    return count;
+  endfunction
+
+  function automatic int oldest_list();
+    foreach (reads[i])
+      if (reads[i].list)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit list_free(int index);
+    if (!hold_lists || !reads[index].list)
+      return 1;
+    if (reads[index].number != list_current)
+      return 0;
+    if (cycle < list_since + list_hold_min)
+      return 0;
+    return (list_other_beat0 >= 0 && cycle >= list_other_beat0 + 8) || cycle >= list_since + list_hold_max;
   endfunction
 
   function automatic int find(logic [5:0] id);
@@ -133,12 +195,19 @@ module pfu_axi_memory (
       read.data = memory.read_block(read.address);
       read.sent = 0;
       read.list = is_list_address(read.address);
+      read.held = !read.list && hold_records;
+      read.number = read_number++;
       if (read.list) begin
         list_count = 0;
         foreach (reads[i])
           if (reads[i].list)
             list_count++;
         read.due = cycle - 1 + random.range(list_latency_min, list_latency_max) + list_count * list_latency_step;
+        if (list_count + 1 > list_peak)
+          list_peak = list_count + 1;
+        if (list_count + 1 > pfu_pkg::LIST_ENTRY_LIMIT)
+          fail($sformatf("%0d list reads outstanding, more than the list share of the fill buffer",
+                         list_count + 1));
         scoreboard.list_read(read.address, arid);
       end
       else begin
@@ -155,6 +224,13 @@ module pfu_axi_memory (
     int index;
     if (rvalid && rready) begin
       index = find(rid);
+      if (!rlast && hold_lists && reads[index].number != list_current && cycle >= list_since + list_hold_min &&
+          list_other_beat0 < 0)
+        list_other_beat0 = cycle;
+      if (!rlast)
+        beat1_due[rid] = reads[index].address == beat1_hold_address ? cycle + beat1_hold_cycles : cycle;
+      if (!rlast && reads[index].address == beat1_hold_address)
+        beat1_holds++;
       if (rresp != 2'b00) begin
         scoreboard.error_beats++;
         error_beats_sent++;
@@ -169,9 +245,19 @@ module pfu_axi_memory (
           scoreboard.list_arrived(rid);
         else
           scoreboard.record_arrived();
+        if (reads[index].number == list_current && list_other_beat0 >= 0) begin
+          lists_held++;
+          list_held_arids[rid] = 1;
+        end
         outstanding[rid] = 0;
         reads.delete(index);
       end
+    end
+    index = oldest_list();
+    if (index >= 0 && reads[index].number != list_current) begin
+      list_current = reads[index].number;
+      list_since = cycle;
+      list_other_beat0 = -1;
     end
   endtask
 
@@ -191,7 +277,8 @@ module pfu_axi_memory (
       if (reads[i].sent == 1)
         partial = i;
     foreach (reads[i])
-      if (reads[i].due <= cycle && reads[i].sent < 2 && (interleave || partial < 0 || partial == i))
+      if (reads[i].due <= cycle && reads[i].sent < 2 && (interleave || partial < 0 || partial == i) &&
+          !reads[i].held && list_free(i) && (reads[i].sent == 0 || beat1_due[reads[i].id] <= cycle))
         candidates.push_back(i);
 
     if (candidates.size() == 0 || random.chance(rvalid_gap_percent)) begin

@@ -296,6 +296,9 @@ module pfu_tb;
     u_memory.error_percent = 0;
     u_memory.interleave = 0;
     u_memory.reorder = 0;
+    u_memory.hold_records = 0;
+    u_memory.hold_lists = 0;
+    u_memory.beat1_hold_address = '1;
     u_sink.gap_percent = 0;
     u_sink.period = 0;
     u_sink.stall_from = -1;
@@ -593,12 +596,166 @@ module pfu_tb;
     send(ids, 3);
     drain("misses full buffer");
 
+    misses_release_early();
+    misses_no_list_cap();
+    misses_held_list_block();
+
     if (u_memory.interleaved == 0 || u_memory.reordered == 0 || u_memory.error_beats_sent == 0)
       fail($sformatf("misses: %0d interleaved beats, %0d reordered reads, %0d error beats", u_memory.interleaved,
                      u_memory.reordered, u_memory.error_beats_sent));
     note($sformatf("misses: %0d interleaved beats, %0d reordered reads, %0d error beats", u_memory.interleaved,
                    u_memory.reordered, u_memory.error_beats_sent));
     check_counters("misses");
+  endtask
+
+  // Fresh IDs for misses, spread over the sets
+  int fresh_tag = 18'h20000;
+  int fresh_set = 0;
+
+  function automatic logic [ID_W-1:0] fresh_id();
+    fresh_set = (fresh_set + 1) % 64;
+    if (fresh_set == 0)
+      fresh_tag++;
+    return make_id(fresh_set, fresh_tag);
+  endfunction
+
+  task automatic wait_held_records(string where, int held, int limit = 4000);
+    int waited = 0;
+    while (u_memory.held_records() != held && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_memory.held_records() != held)
+      fail($sformatf("%s: %0d record reads held, expected %0d", where, u_memory.held_records(), held));
+  endtask
+
+  // A list block used only in its beat 0 keeps its fill entry until beat 1 arrives. Its beat 1
+  // is held back while the lists of eight more tiles are read, and the memory flags any ARID
+  // reused while outstanding.
+  task automatic misses_release_early();
+    logic [ID_W-1:0] pool[$];
+    logic [ID_W-1:0] ids[$];
+    $display("CASE release_early");
+    quiet_ports();
+    add_set_ids(pool, 1, 18'h03100);
+    send_all(pool, 16);
+    drain("release_early warm-up");
+
+    u_memory.interleave = 1;
+    u_memory.reorder = 1;
+    u_memory.beat1_hold_cycles = 300;
+    for (int round = 0; round < 4; round++) begin
+      ids.delete();
+      for (int i = 0; i < 1 + 2 * round; i++)
+        ids.push_back(pick(pool));
+      u_memory.beat1_hold_address = (list_next + 32'd63) & 32'hFFFF_FFC0;
+      send(ids, 0);
+      for (int t = 0; t < 8; t++) begin
+        ids.delete();
+        for (int i = random.range(1, 20); i > 0; i--)
+          ids.push_back(random.chance(80) ? pick(pool) : fresh_id());
+        send(ids);
+      end
+      drain("release_early");
+    end
+    if (u_memory.beat1_holds != 4)
+      fail($sformatf("release_early: beat 1 held back %0d times, expected 4", u_memory.beat1_holds));
+    quiet_ports();
+  endtask
+
+  // Every ID misses while eight tiles of unaligned 34-ID lists keep the list share of the fill
+  // buffer full. The block must drain.
+  task automatic misses_no_list_cap();
+    logic [ID_W-1:0] ids[$];
+    $display("CASE no_list_cap");
+    quiet_ports();
+    u_memory.list_latency_min = 100;
+    u_memory.list_latency_max = 200;
+    u_memory.record_latency_min = 100;
+    u_memory.record_latency_max = 300;
+    u_memory.interleave = 1;
+    u_memory.reorder = 1;
+    u_memory.list_peak = 0;
+    for (int t = 0; t < 16; t++) begin
+      ids.delete();
+      for (int i = 0; i < 34; i++)
+        ids.push_back(fresh_id());
+      send(ids, 15);
+    end
+    drain("no_list_cap");
+    note($sformatf("no_list_cap: at most %0d list reads outstanding", u_memory.list_peak));
+    if (u_memory.list_peak < LIST_ENTRY_LIMIT)
+      fail("no_list_cap: the list reads never filled the list share of the fill buffer");
+    quiet_ports();
+  endtask
+
+  // List blocks are held back one at a time while the walker waits on each and another read's
+  // beat 0 is written. With low > 0, low misses and then band misses are held in the fill buffer
+  // and the low ones released, so that the list blocks land below the band.
+  task automatic held_list_round(ref logic [ID_W-1:0] pool[$], input int low, int band, int blocks);
+    logic [ID_W-1:0] ids[$];
+    int last_reads;
+    int quiet;
+
+    quiet_ports();
+    u_memory.record_latency_min = 10;
+    u_memory.record_latency_max = 40;
+    if (low > 0) begin
+      u_memory.hold_records = 1;
+      for (int i = 0; i < low; i++)
+        ids.push_back(fresh_id());
+      send(ids, 0);
+      wait_held_records("held_list_block low", low);
+      ids.delete();
+      for (int i = 0; i < band; i++)
+        ids.push_back(fresh_id());
+      send(ids, 0);
+      wait_held_records("held_list_block band", low + band);
+      u_memory.hold_records = 0;
+      u_memory.release_records(low);
+      wait_held_records("held_list_block low retire", band);
+      for (int waited = 0; waited < 4000 && scoreboard.pending.size() > band; waited++)
+        @(posedge clk);
+      if (scoreboard.pending.size() != band)
+        fail($sformatf("held_list_block: %0d setups pending, expected %0d", scoreboard.pending.size(), band));
+    end
+
+    // a miss late in every block, whose record arrives while the walker waits on the next one
+    u_memory.hold_lists = 1;
+    u_memory.list_hold_min = 24;
+    ids.delete();
+    for (int i = 0; i < 16 * blocks; i++)
+      ids.push_back(i % 16 == 12 ? fresh_id() : pick(pool));
+    send(ids, 0);
+    if (low > 0) begin
+      last_reads = -1;
+      quiet = 0;
+      while (quiet < 30) begin
+        @(posedge clk);
+        quiet = u_memory.reads.size() == last_reads ? quiet + 1 : 0;
+        last_reads = u_memory.reads.size();
+      end
+      u_memory.release_records(band);
+    end
+    drain("held_list_block", 40000);
+    quiet_ports();
+  endtask
+
+  task automatic misses_held_list_block();
+    logic [ID_W-1:0] pool[$];
+    $display("CASE held_list_block");
+    quiet_ports();
+    add_set_ids(pool, 2, 18'h03300);
+    send_all(pool, 32);
+    drain("held_list_block warm-up");
+    // upper half of the fill buffer, then below bands of held misses
+    held_list_round(pool, 0, 0, 40);
+    held_list_round(pool, 32, 26, 36);
+    held_list_round(pool, 8, 50, 36);
+    note($sformatf("held_list_block: %0d list blocks held with the walker waiting, in %0d fill entries",
+                   u_memory.lists_held, u_memory.held_list_entries()));
+    if (u_memory.lists_held < 60)
+      fail("held_list_block: too few list blocks held while another beat 0 arrived");
   endtask
 
   // TEST: BACKPRESSURE
@@ -918,6 +1075,113 @@ module pfu_tb;
       fail($sformatf("core reset: after reset %0d hits, %0d misses, %0d errors, expected 64, 64, 0", hits, misses,
                      errors_read));
     check_counters("core reset");
+
+    core_reset_stale_ways();
+    core_reset_at_adoption();
+  endtask
+
+  // A core reset empties the cache, and the pass change after it sweeps only the adopted epoch.
+  // Every set is filled in an older pass first, so a way left valid by the reset changes the
+  // victims. After misses on X1 to X6 an emptied set still holds X2, and a set of four stale ways
+  // with cleared pseudo-LRU bits has evicted it.
+  task automatic core_reset_stale_ways();
+    logic [ID_W-1:0] ids[$];
+    int steps[$] = '{1, 2, 3, 4, 5, 6, 2};
+    int old_epoch;
+    int new_epoch;
+    $display("CASE stale_ways");
+    quiet_ports();
+    old_epoch = (current_epoch + 1) % 8;
+    new_epoch = (current_epoch + 2) % 8;
+    configure(old_epoch, 32'h6400_0000);
+    for (int round = 0; round < 8; round++) begin
+      ids.delete();
+      for (int set = 0; set < 64; set++)
+        ids.push_back(make_id(set, 18'h00A00 + round));
+      send_all(ids, 32);
+    end
+    drain("stale_ways fill");
+    configure(new_epoch, 32'h6800_0000);
+    for (int set = 0; set < 64; set++)
+      for (int way = 0; way < WAYS; way++)
+        if (!scoreboard.cache.valid[set][way] || scoreboard.cache.epoch[set][way] != 3'(old_epoch))
+          fail($sformatf("stale_ways: test error, set %0d way %0d not filled in the old pass", set, way));
+
+    core_reset_assert();
+    cycles(5);
+    core_reset_release();
+    wait_core_ready("stale_ways");
+    adopted(current_epoch, scoreboard.record_base);
+    wait_pending("stale_ways");
+
+    foreach (steps[k]) begin
+      ids.delete();
+      for (int set = 0; set < 64; set++)
+        ids.push_back(make_id(set, 18'h00B00 + steps[k]));
+      send_all(ids, 32);
+    end
+    drain("stale_ways");
+    check_counters("stale_ways");
+  endtask
+
+  // rst_n falls at each cycle around the adoption that ends a pass change. tc_ready falls at the
+  // edge after the core takes the request and rises in the cycle after the adoption, so the
+  // offsets are counted from its fall. Afterwards the core must hold the values software reads
+  // back, and PENDING must read 1 until they are adopted.
+  task automatic core_reset_at_adoption();
+    logic [ID_W-1:0] pool[$];
+    longint fall;
+    int span;
+    int epoch;
+    logic [31:0] base;
+    $display("CASE reset_at_adoption");
+    quiet_ports();
+    add_set_ids(pool, 1, 18'h00C40);
+    span = -1;
+    for (int offset = -8; offset <= 3; offset++) begin
+      epoch = current_epoch;
+      base = scoreboard.record_base;
+      if (offset % 2 == 0) begin
+        epoch = (current_epoch + 1) % 8;
+        u_ahb.write(REG_EPOCH, 32'(epoch));
+      end
+      else begin
+        base = 32'h4000_0000 + 32'(offset + 8) * 32'h0100_0000;
+        u_ahb.write(REG_RECORD_BASE, base);
+      end
+      for (int waited = 0; waited < 200 && tc_ready; waited++)
+        @(posedge clk);
+      if (tc_ready)
+        fail("reset_at_adoption: tc_ready did not fall");
+      fall = cycle;
+
+      if (span < 0) begin
+        // first pass measures the change without a reset
+        for (int waited = 0; waited < 400 && !tc_ready; waited++)
+          @(posedge clk);
+        span = int'(cycle - fall);
+        note($sformatf("reset_at_adoption: tc_ready high %0d cycles after it fell", span));
+        wait_pending("reset_at_adoption");
+      end
+      else begin
+        while (cycle < fall + span + offset)
+          @(posedge clk);
+        core_reset_assert();
+        hcycles(4);
+        expect_pending("reset_at_adoption", 1);
+        core_reset_release();
+        wait_core_ready("reset_at_adoption");
+        wait_pending("reset_at_adoption");
+        if (!tc_ready)
+          fail("reset_at_adoption: tc_ready low with PENDING clear");
+      end
+      expect_register("reset_at_adoption", REG_EPOCH, 32'(epoch));
+      expect_register("reset_at_adoption", REG_RECORD_BASE, base);
+      adopted(epoch, base);
+      send_all(pool, 32);
+      drain("reset_at_adoption");
+      check_counters("reset_at_adoption");
+    end
   endtask
 
   // TEST: FABRIC RESET
