@@ -944,7 +944,8 @@ with errors. Each run ends in ``BENCH PASS``.
      - misses with out-of-order, interleaved and error returns, error counter
        and STATUS.RERR, data used as returned, cases ``release_early`` (beat 1
        of a block used only in beat 0 held back) and ``no_list_cap`` (every ID
-       a miss while list blocks fill their share)
+       a miss while list blocks fill their share) and ``held_list_block`` (a
+       list block held back while another read's first beat arrives)
    * - ``+test=backpressure``
      - backpressure on every port, including ``rs_ready`` dropped in the cycle
        after a hit read and after a miss read
@@ -954,7 +955,9 @@ with errors. Each run ends in ``BENCH PASS``.
        tiles after PENDING clears
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic, transfers offered in the cycle of
-       assertion and in the first cycle after release, values kept across it
+       assertion and in the first cycle after release, values kept across it,
+       cases ``stale_ways`` (the cache is empty after a core reset) and
+       ``reset_at_adoption``
    * - ``+test=fabric_reset``
      - ``hresetn`` alone in mid-traffic and during a drain, an AHB access in the
        first cycle after release
@@ -986,6 +989,27 @@ Other checks:
   reset,
 * two protocol models run by ``make model`` (see Protocol models),
 * equivalence of each netlist to the RTL, and the sign-off checks.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check passes, and two drawn mutants survive every run. We
+hold that neither can be seen at the ports, so neither has a test.
+
+* The reset of the pseudo-LRU bits (``u_tag_lookup.plru``) is lost. The bits
+  choose a victim only when all four ways of a set are valid. A core reset
+  clears the valid bits, and a way becomes valid again only through an
+  allocation, which touches that way at the same edge. By the time all four
+  ways are valid, one way of each pair has been touched, so all three bits have
+  been rewritten since the reset.
+* ``u_cdc.cfg_adopted`` loses its ``rst_core_n`` and ``cfg_pending`` terms. An
+  adoption whose ``cfg_done`` meets the assertion of the core reset is then
+  acknowledged although the reset has discarded it. The pull raised by the
+  reset makes the fabric side send the current values again and the core
+  adopts them, as it would have by taking the held request again. PENDING
+  stays 1 throughout, and the core ends with the values software reads back.
+  The case ``reset_at_adoption`` of the core_reset run asserts ``rst_n`` at
+  each offset around the adoption and shows no difference.
 
 Protocol models
 ~~~~~~~~~~~~~~~
