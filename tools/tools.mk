@@ -1,6 +1,9 @@
 # TOOLS
 SYNTHESIS := gatesyn
 ROUTER := laypnr
+
+# The tree builder spends skew on timing unless it is bounded.
+ROUTER_CTS_OPTIONS := -max_skew 25
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
