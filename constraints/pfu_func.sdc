@@ -64,8 +64,12 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan ports
 # The chain ends carry nothing while scan_en is low; they keep a fifth of the core period, as in shift.
-set_input_delay {*}$core -max 200 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay {*}$core -max 200 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+# Chain 0 starts in the fabric domain, so its input counts from the fabric clock.
+set_input_delay {*}$fabric -max 500 [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core -max 200 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

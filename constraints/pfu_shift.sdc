@@ -36,8 +36,12 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # Scan ports
-set_input_delay {*}$core -max 2000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay {*}$core -max 2000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+# Chain 0 starts in the fabric domain, so its input counts from the fabric clock.
+set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

@@ -34,7 +34,10 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}]
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 
-set report [open $::env(REPORTS_DIR)/cells.txt w]
+if {![info exists cell_report_name]} {
+  set cell_report_name cells.txt
+}
+set report [open $::env(REPORTS_DIR)/$cell_report_name w]
 puts $report [format "cells %d, cell area %.1f um2, macro area %.1f um2" $cells $cell_area $macro_area]
 puts $report [format "core %.1f um2, keep-out %.1f um2, utilization %.2f %%" $core_area $keepout_area $utilization]
 puts $report [format "SLVT cells %d, share %.2f %% (limit 25 %%): %s" $slvt_cells $slvt_share \

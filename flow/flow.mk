@@ -7,12 +7,13 @@ PD_NETLIST ?= $(SYNTH_NETLIST)
 PD_SDC ?= constraints/pfu_func.sdc
 PNR ?= $(ROUTER) -exit
 PICTURE_TOOL ?= openroad -exit
+STREAM_TOOL ?= klayout -zz -r
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 PD_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PD_NETLIST) SDC_FILE=$(PD_SDC) THREADS=$(THREADS) \
-  RESULTS_DIR=$(PD_DIR) REPORTS_DIR=$(PD_DIR)/reports
+  RESULTS_DIR=$(PD_DIR) REPORTS_DIR=$(PD_DIR)/reports CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)"
 
-.PHONY: floorplan place check-floorplan check-floorplan-bad picture pd-force
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad picture pd-force
 
 # Checksum of a stage's inputs, rewritten only when it differs
 # $(1) stage name, $(2) input files
@@ -39,6 +40,12 @@ $(eval $(call pd_inputs,bitslice,flow/bitslice.tcl flow/libraries.tcl $(PD_DIR)/
 $(eval $(call pd_stage,bitslice,4_bitslice.odb))
 $(eval $(call pd_inputs,place,flow/place.tcl flow/scan_stitch.tcl flow/cell_report.tcl flow/libraries.tcl $(PD_SDC) $(PD_DIR)/4_bitslice.odb))
 $(eval $(call pd_stage,place,5_place.odb))
+$(eval $(call pd_inputs,cts,flow/cts.tcl flow/corners.tcl flow/cell_report.tcl tools/tools.mk $(PD_SDC) $(PD_DIR)/5_place.odb))
+$(eval $(call pd_stage,cts,6_cts.odb))
+$(eval $(call pd_inputs,route,flow/route.tcl flow/corners.tcl $(PD_SDC) $(PD_DIR)/6_cts.odb))
+$(eval $(call pd_stage,route,7_route.odb))
+$(eval $(call pd_inputs,final,flow/final.tcl flow/corners.tcl flow/cell_report.tcl $(PD_SDC) $(PD_DIR)/7_route.odb))
+$(eval $(call pd_stage,final,8_final.odb))
 
 floorplan: $(PD_DIR)/2_grid.odb
 	cat $(PD_DIR)/reports/floorplan.txt $(PD_DIR)/reports/pdn.txt
@@ -49,6 +56,35 @@ place: $(PD_DIR)/5_place.odb
 	@grep -q 'constraints clean 1' $(PD_DIR)/reports/place_constraints.txt || \
 	  { grep -A 20 -E 'unconstrained|unclocked|loops' $(PD_DIR)/place.log | head -n 30; exit 1; }
 	cat $(PD_DIR)/reports/place_slack.txt $(PD_DIR)/reports/cells.txt $(PD_DIR)/reports/scan_chains.txt
+
+# The bit-slice registers must still stand on their sites after the tree and its repairs.
+cts: $(PD_DIR)/6_cts.odb
+	DESIGN_DB=$< BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice_cts.log 2>&1 || \
+	  { tail -n 20 $(PD_DIR)/check_bitslice_cts.log; exit 1; }
+	tail -n 1 $(PD_DIR)/check_bitslice_cts.log
+	cat $(PD_DIR)/reports/cts_slack.txt $(PD_DIR)/reports/cts_cells.txt $(PD_DIR)/reports/cts_srams.txt
+
+route: $(PD_DIR)/7_route.odb
+	DESIGN_DB=$< BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice_route.log 2>&1 || \
+	  { tail -n 20 $(PD_DIR)/check_bitslice_route.log; exit 1; }
+	tail -n 1 $(PD_DIR)/check_bitslice_route.log
+	cat $(PD_DIR)/reports/route_global_slack.txt $(PD_DIR)/reports/route.txt
+
+# GDS
+# The cells' layouts are merged from the kit; the SRAMs have none and stay black boxes.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x21 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PD_DIR)/8_final.gds: $(PD_DIR)/8_final.odb flow/stream.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=pfu DEF_FILE=$(PD_DIR)/8_final.def GDS_FILE=$@ \
+	  LEF_FILES="$(STREAM_LEFS)" CELL_GDS_FILES="$(STREAM_GDS)" BLACK_BOXES='fakeram' \
+	  $(STREAM_TOOL) flow/stream.py > $(PD_DIR)/stream.log 2>&1 || { tail -n 20 $(PD_DIR)/stream.log; exit 1; }
+
+final: $(PD_DIR)/8_final.gds $(PD_DIR)/final.png
+	cat $(PD_DIR)/reports/final_slack.txt $(PD_DIR)/reports/final_cells.txt
+	tail -n 1 $(PD_DIR)/stream.log
 
 # FLOORPLAN AND SCAN CHECK
 PD_SETTINGS := flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
@@ -73,7 +109,11 @@ check-floorplan-bad:
 	grep -E '^FAIL|failed$$' $(PD_DIR)/check_floorplan_bad.log
 
 # PICTURES
-picture: $(PD_DIR)/place.png $(PD_DIR)/floorplan.png
+picture: $(PD_DIR)/place.png $(PD_DIR)/floorplan.png $(PD_DIR)/final.png
+
+$(PD_DIR)/final.png: $(PD_DIR)/8_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PD_DIR)/8_final.def IMAGE=$@ \
+	  IMAGE_WIDTH=640 IMAGE_CELLS=1 $(PICTURE_TOOL) flow/picture.tcl > $(PD_DIR)/picture.log 2>&1
 
 $(PD_DIR)/place.png: $(PD_DIR)/5_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PD_DIR)/5_place.def IMAGE=$@ \

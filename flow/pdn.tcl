@@ -54,16 +54,18 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_pitch -offset $m9_offset
 
 # The stacks from the rails to M9 cross V6, and M8 meets M9 in wide arrays; the default
-# cut spacing of both breaks the kit's via rules.
+# cut spacing of both breaks the kit's via rules. A stack as wide as the 1.6 um strap leaves
+# M5 and M7 pads wider than their 480 and 640 nm limits across the track, so it keeps to four
+# columns of cuts (about 0.37 um).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
 # Every SRAM has its supplies on horizontal M4 stripes; the M9 straps above them drop stacks.
 define_pdn_grid -name srams -voltage_domains CORE -macro \
   -cells {fakeram7_64x21 fakeram_256x128 fakeram7_64x256} -orient {R0 MY MX R180}
-add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 pdngen
 

@@ -9,9 +9,23 @@ foreach macro {fakeram7_64x21 fakeram_256x128 fakeram7_64x256} {
 read_def $::env(DEF_FILE)
 
 # Cells, blockages and the top straps show the floorplan; rails and signal layers would
-# cover the cells.
-set options [list -display_option {Layers/* false}]
-foreach layer $::env(IMAGE_LAYERS) {
-  lappend options -display_option [list Layers/$layer true]
+# cover the cells. A routed design shows its logic cells in the detailed view instead, with
+# wires, supplies, fill and taps hidden.
+if {[info exists ::env(IMAGE_CELLS)] && $::env(IMAGE_CELLS)} {
+  set options {}
+  foreach {control value} {
+    "Misc/Detailed view" true
+    "Shape Types/Routing/*" false
+    "Instances/Physical/*" false
+    "Nets/Power" false
+    "Nets/Ground" false
+  } {
+    lappend options -display_option [list $control $value]
+  }
+} else {
+  set options [list -display_option {Layers/* false}]
+  foreach layer $::env(IMAGE_LAYERS) {
+    lappend options -display_option [list Layers/$layer true]
+  }
 }
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)

@@ -1,3 +1,6 @@
 run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,core area um2,cells,notes
 01_trial_synthesis,2026-12-22,a428e45,synthesis,+6 (estimate),0,,,,,33051,NUM_MAD 10; 9078 registers; 30827 cells at NUM_MAD 5
 02_first_placement,2026-12-22,3e893e9,global placement,+0.1,0,-9.4 (ideal clocks),0,,28464,39663,utilization 54.2%; SLVT 5.5%; 12 chains of 756
+03_sram_clocks,2026-12-22,35b9926+flow,clock tree,-155 / -49 (scan_in path),-155 / -49,+5.6,,,28464,46029 / 41706,SRAM clock pins on tree nets (5546 hold buffers) against own buffers with corrected feeds (1482); placement estimate
+04_first_route,2026-12-22,35b9926+flow,GDS and sign-off,-36 (scan_in path),-36,+4.7,0,1951,28464,40840,first full pass; layer adjustment 0 (0.25 left 3923 tracks of overflow on M6); fails: structure slack slew port_buffers drc record
+05_second_route,2026-12-22,35b9926+flow,GDS and sign-off,+2.8 (scan_in path),0,+8.5,0,0,28464,40114,grid stacks of four cut columns; port buffers; scan_en design rules; LVT tree; fails: structure record

@@ -75,6 +75,11 @@ reason = "every read is a two-beat burst, so the burst length is the constant 1"
 
 [[allow]]
 what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]"]
+reason = "every read covers one 64-byte aligned block, so the low six address bits are 0"
+
+[[allow]]
+what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "every AHB transfer completes with zero wait states and an OKAY response"
 
@@ -139,8 +144,8 @@ reason = "the fabric reset is released on a fabric clock edge by the reset contr
 # FILES
 [files]
 synth = "build/synth/pfu.v"
-def = "build/pd/6_final.def"
-gds = "build/pd/6_final.gds"
+def = "build/pd/8_final.def"
+gds = "build/pd/8_final.gds"
 
 # POWER
 [power]
