@@ -2,7 +2,7 @@
 
 BUILD ?= build
 NUM_MAD ?= 10
-THREADS ?= 4
+THREADS ?= 8
 RTL_FILES := $(shell cat rtl/pfu.f)
 SIM_MODELS := sim/pfu_ram_model.sv sim/fakeram7_64x21.sv sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/ICGx2_ASAP7_75t_L.sv
 
@@ -10,7 +10,7 @@ SIM_MODELS := sim/pfu_ram_model.sv sim/fakeram7_64x21.sv sim/fakeram_256x128.sv 
 all: place
 
 help:
-	@echo "make bench | synth | floorplan | place | equiv | early | ci | model | signoff"
+	@echo "make bench | synth | floorplan | place | cts | route | final | equiv | early | ci | model | signoff"
 
 # TOOL BINDINGS AND STAGE RECIPES
 -include tools/tools.mk
@@ -36,9 +36,9 @@ SIGNOFF_CONFIG := signoff/pfu.toml
 lock:
 	$(SIGNOFF) lock
 
-# RTL checks of the sign-off command: lock, design, bench and mutants
+# RTL checks of the sign-off command: lock, design, bench, coverage and mutants
 function-checks:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 
 # Constraints and taps of the placed design
 early: $(PD_DIR)/5_place.def
@@ -51,6 +51,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-bitslice-bad
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 	$(MAKE) scan-sim
@@ -58,3 +59,14 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PD_DIR)/5_place.v
 	$(MAKE) early
 	@echo "ci: all stages passed"
+
+# FULL SIGN-OFF
+# Rebuilds the block to GDS, runs the project's own checks on the routed design, then the
+# sign-off command on everything.
+signoff:
+	$(MAKE) final
+	$(MAKE) check-floorplan CHECK_DB=$(PD_DIR)/8_final.odb
+	$(MAKE) xcheck
+	$(MAKE) scan-sim SCAN_NETLIST=$(PD_DIR)/8_final.v SCAN_DIR=$(BUILD)/scan_sim_final
+	$(MAKE) bench-nummad5
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pfu -j $(THREADS)

@@ -130,6 +130,8 @@ verdict keepout_routing [expr {$missing eq ""}] "routing blockages missing on: $
 # UTILIZATION
 set cell_area 0.0
 set macro_area 0.0
+set cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -137,12 +139,22 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
   }
 }
 set keepout_area [expr {$keepout eq "" ? 0.0 : double([$keepout dx]) * [$keepout dy]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / (double($core_width) * $core_height - $keepout_area)}]
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
   [format "%.2f %% against %.1f +- %.1f" $utilization $utilization_target $utilization_tolerance]
+
+# THRESHOLD VOLTAGES
+# SLVT cells are capped by the GPU's standby leakage budget.
+set slvt_share [expr {$cells == 0 ? 100.0 : 100.0 * $slvt_cells / $cells}]
+verdict slvt_share [expr {$cells > 0 && $slvt_share <= 25.0}] \
+  [format "%d of %d cells, %.2f %% against 25 %%" $slvt_cells $cells $slvt_share]
 
 set aspect [expr {double($core_width) / $core_height}]
 verdict aspect [expr {abs($aspect - 1.6) <= 0.01}] [format "width over height %.3f" $aspect]

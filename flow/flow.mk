@@ -13,7 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PD_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PD_NETLIST) SDC_FILE=$(PD_SDC) THREADS=$(THREADS) \
   RESULTS_DIR=$(PD_DIR) REPORTS_DIR=$(PD_DIR)/reports CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)"
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad picture pd-force
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad check-bitslice-bad picture pd-force
 
 # Checksum of a stage's inputs, rewritten only when it differs
 # $(1) stage name, $(2) input files
@@ -46,6 +46,10 @@ $(eval $(call pd_inputs,route,flow/route.tcl flow/corners.tcl $(PD_SDC) $(PD_DIR
 $(eval $(call pd_stage,route,7_route.odb))
 $(eval $(call pd_inputs,final,flow/final.tcl flow/corners.tcl flow/cell_report.tcl $(PD_SDC) $(PD_DIR)/7_route.odb))
 $(eval $(call pd_stage,final,8_final.odb))
+
+# Files written beside a stage's database
+$(PD_DIR)/5_place.def $(PD_DIR)/5_place.v: $(PD_DIR)/5_place.odb ;
+$(PD_DIR)/8_final.def $(PD_DIR)/8_final.v: $(PD_DIR)/8_final.odb ;
 
 floorplan: $(PD_DIR)/2_grid.odb
 	cat $(PD_DIR)/reports/floorplan.txt $(PD_DIR)/reports/pdn.txt
@@ -89,15 +93,28 @@ final: $(PD_DIR)/8_final.gds $(PD_DIR)/final.png
 # FLOORPLAN AND SCAN CHECK
 PD_SETTINGS := flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
 
-check-floorplan: $(PD_DIR)/5_place.odb
-	DESIGN_DB=$(PD_DIR)/5_place.odb SETTINGS_FILES="$(PD_SETTINGS)" REQUIRE_CHAINS=1 \
+# The placed design is checked in CI and the routed one by make signoff.
+CHECK_DB ?= $(PD_DIR)/5_place.odb
+
+check-floorplan: $(CHECK_DB)
+	DESIGN_DB=$(CHECK_DB) SETTINGS_FILES="$(PD_SETTINGS)" REQUIRE_CHAINS=1 \
 	  $(PNR) flow/check_floorplan.tcl > $(PD_DIR)/check_floorplan.log 2>&1 || \
 	  { grep -E '^(pass|FAIL|note)' $(PD_DIR)/check_floorplan.log; exit 1; }
 	grep -E '^(pass|FAIL|note)|failed$$' $(PD_DIR)/check_floorplan.log
-	DESIGN_DB=$(PD_DIR)/5_place.odb BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv \
+	DESIGN_DB=$(CHECK_DB) BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv \
 	  $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice.log 2>&1 || \
 	  { tail -n 20 $(PD_DIR)/check_bitslice.log; exit 1; }
 	tail -n 1 $(PD_DIR)/check_bitslice.log
+
+# The bit-slice check must fail when one register is off its site.
+check-bitslice-bad: $(PD_DIR)/5_place.odb
+	sed -f tests/cases/bitslice_moved.sed $(PD_DIR)/bitslice.tsv > $(PD_DIR)/bitslice_bad.tsv
+	@test "$$(diff $(PD_DIR)/bitslice.tsv $(PD_DIR)/bitslice_bad.tsv | grep -c '^>')" -eq 1 || \
+	  { echo "the bad table must differ in exactly one register"; exit 1; }
+	@if DESIGN_DB=$(PD_DIR)/5_place.odb BITSLICE_TABLE=$(PD_DIR)/bitslice_bad.tsv \
+	  $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice_bad.log 2>&1; then \
+	  echo "bit-slice check passed a moved register"; exit 1; fi
+	grep 'off its site' $(PD_DIR)/check_bitslice_bad.log
 
 # The check must fail on the bad floorplan and settings kept under tests/cases.
 check-floorplan-bad:

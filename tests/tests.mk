@@ -10,14 +10,14 @@ $(CELL_SIM_MODELS): tests/gate/cell_models.sh
 # SCAN SHIFT
 # Every chain is traced in the placed netlist and then shifted at 100 MHz, with the clocks in
 # phase and with hclk 3 ns early and 3 ns late, which the lockup latch of chain 0 must absorb.
-SCAN_DIR := $(BUILD)/scan_sim
-SCAN_NETLIST := $(PD_DIR)/5_place.v
+SCAN_DIR ?= $(BUILD)/scan_sim
+SCAN_NETLIST ?= $(PD_DIR)/5_place.v
 SCAN_REPORT := $(PD_DIR)/reports/scan_chains.txt
 SCAN_HCLK_OFFSETS := 0 -3 3
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
 
-$(SCAN_DIR)/chains.args: $(PD_DIR)/5_place.odb tests/scan/scan_chains.py
+$(SCAN_DIR)/chains.args: $(SCAN_NETLIST) tests/scan/scan_chains.py
 	@mkdir -p $(SCAN_DIR)
 	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $(SCAN_REPORT) $@.new > $(SCAN_DIR)/chains.txt || \
 	  { cat $(SCAN_DIR)/chains.txt; exit 1; }

@@ -8,7 +8,7 @@ ROW ROW_0 asap7sc7p5t 1080 1080 N DO 600 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 9990 FS DO 600 BY 1 STEP 54 0 ;
 COMPONENTS 3 ;
 - u_tag_lookup.u_tag0.u_macro fakeram7_64x21 + FIXED ( 20000 2000 ) E ;
-- stray_buffer BUFx2_ASAP7_75t_R + PLACED ( 13770 5940 ) N ;
+- stray_buffer BUFx2_ASAP7_75t_SL + PLACED ( 13770 5940 ) N ;
 - tap_in_row TAPCELL_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
 END COMPONENTS
 PINS 4 ;

@@ -48,9 +48,9 @@ def trace(chain, drivers, aliases):
         elif cell.startswith("DLL"):
             latches += 1
             net = pins.get("D")
-        elif cell.startswith("BUF"):
+        elif cell.startswith(("BUF", "HB1", "HB2", "HB3", "HB4")):
             net = pins.get("A")
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINVDC")):
             inverters += 1
             net = pins.get("A")
         else:
