@@ -6,11 +6,19 @@ THREADS ?= 8
 RTL_FILES := $(shell cat rtl/pfu.f)
 SIM_MODELS := sim/pfu_ram_model.sv sim/fakeram7_64x21.sv sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/ICGx2_ASAP7_75t_L.sv
 
-.PHONY: all help
+.PHONY: all help docs
 all: place
 
 help:
 	@echo "make bench | synth | floorplan | place | cts | route | final | equiv | early | ci | model | signoff"
+
+# DOCUMENTS
+# Every document must parse without a warning.
+docs:
+	@for file in doc/*.rst runs/*.rst model/murphi/README.rst tools/*.rst; do \
+	  python3 -m docutils --halt=warning $$file /dev/null || { echo "$$file does not parse"; exit 1; }; \
+	done
+	@echo "documents parse"
 
 # TOOL BINDINGS AND STAGE RECIPES
 -include tools/tools.mk
@@ -46,6 +54,7 @@ early: $(PD_DIR)/5_place.def
 
 # CONTINUOUS INTEGRATION
 ci:
+	$(MAKE) docs
 	$(MAKE) function-checks
 	$(MAKE) bench-fault
 	$(MAKE) place
