@@ -10,7 +10,7 @@ SIM_MODELS := sim/pfu_ram_model.sv sim/fakeram7_64x21.sv sim/fakeram_256x128.sv 
 all: place
 
 help:
-	@echo "make bench | synth | floorplan | place | cts | route | final | equiv | early | ci | model | signoff"
+	@echo "make bench | synth | floorplan | place | cts | route | final | handoff | equiv | early | ci | model | signoff"
 
 # DOCUMENTS
 # Every document must parse without a warning.
@@ -26,6 +26,9 @@ docs:
 
 # LAYOUT STAGES
 -include flow/flow.mk
+
+# HAND-OFF VIEWS
+-include flow/handoff.mk
 
 # TESTBENCH
 -include tb/tb.mk
@@ -78,4 +81,6 @@ signoff:
 	$(MAKE) xcheck
 	$(MAKE) scan-sim SCAN_NETLIST=$(PD_DIR)/8_final.v SCAN_DIR=$(BUILD)/scan_sim_final
 	$(MAKE) bench-nummad5
+	$(MAKE) handoff
+	$(MAKE) handoff-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pfu -j $(THREADS)

@@ -76,7 +76,8 @@ Pins and abstract
 
 The rasterizer's pins should follow the same bit order so that the 546 wires
 run straight. The north and west orders can change with each netlist, so the
-top takes the exact pin positions from the LEF of the release it uses.
+top takes the exact pin positions from the LEF or the pin order of the release
+it uses.
 
 The block contains the keep-out for the SoC's thermal sensor and process
 monitor, a square of one fifth of the block's height centred 40% from its west
@@ -105,34 +106,79 @@ run are recorded in runs/.
 Hand-off views
 --------------
 
-``make handoff`` is to build the views below from a clean checkout into
-build/handoff. Neither the target nor the views exist yet, because the layout
-flow does not yet reach routing.
+``make handoff`` builds the views below from the routed block into
+build/handoff and checks them. From a clean checkout it runs the whole flow
+first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
-   * - view
-     - use at the top
-   * - GDS
-     - layout merged into the GPU
-   * - LEF
-     - abstract with pins and obstructions
-   * - Liberty at SS
-     - setup timing at 0.63 V, 100 C
-   * - Liberty at FF
-     - hold timing
-   * - netlist
-     - gate-level simulation, equivalence and flat timing
-   * - SPEF
-     - the block's parasitics for flat timing of the hierarchy
-   * - SDC
-     - the block's constraints, by mode
+   * - file
+     - content and use at the top
+   * - ``pfu.gds``
+     - the final layout, merged into the GPU. The SRAMs are black boxes in
+       it, because the kit has no layout for them.
+   * - ``pfu.lef``
+     - abstract with the signal pins, the M9 supply pins ``VDD`` and ``VSS``
+       and merged obstructions. The sensor keep-out is open on M1 to M4.
+   * - ``pfu_ss.lib``
+     - timing view at SS (0.63 V, 100 C), for setup
+   * - ``pfu_ff.lib``
+     - timing view at FF (0.77 V, 0 C), for hold
+   * - ``pfu.v``
+     - final netlist with scan chains, tap and filler cells, for gate-level
+       simulation, equivalence and flat timing
+   * - ``pfu.spef``
+     - extracted parasitics of the block for flat timing, valid at both
+       corners
+   * - ``pfu.sdc``
+     - the functional constraints, as written by the layout session
+   * - ``pfu_pins.csv``
+     - the pin order: pin, edge, layer and the centre of its shape in um,
+       clockwise from the north edge and in ascending coordinate along each
+
+Each timing view is written in a layout session of its own, with only that
+corner's cell libraries loaded and the parasitics extracted in that session.
+With both corners loaded the fast view would carry the slow clock-to-output
+delays and hide hold faults at the top. The views are made from the
+functional SDC without its ``set_driving_cell`` line, because the model
+would otherwise count the port driver into every arc. The top times the
+ports with its own drivers. The port times include the block's clock
+latency, so the top's clock tree is balanced against the latency in the
+views.
+
+The platform has one set of RC rules, so one SPEF serves both corners. It is
+the extraction of the slow session. The fast session extracts again for its
+own view. The two have the same total capacitance on every net and differ
+only in how a few hundred coupling and ground values are split.
+
+``pfu.sdc`` has the port budgets written against the reference register that
+the mean clock arrival chose in this layout, so it needs neither sign-off's
+helper nor a clock tree to be read. It covers the functional mode only, and
+the scan shift constraints stay in ``constraints/pfu_shift.sdc``.
 
 The Liberty views hold the block's side of the port budgets and do not
 include paths inside the block, so the GPU's flat timing run reads the netlist
 and SPEF of each instance.
+
+The target checks the views before it ends:
+
+* the abstract's signal pins and the netlist's ports are exactly the ports of
+  ``rtl/pfu.sv`` with their directions, and the abstract has both supply pins
+* every row of the pin order lies on its pin in the abstract, the edges are
+  those of the pin table, and the east edge runs from ``rs_data[0]`` to
+  ``rs_valid`` and ``rs_ready``
+* no M1 to M4 obstruction of the abstract lies over the keep-out
+* both Liberty views read in OpenSTA with the nominal conditions of their
+  corner, the same ports and the same arcs, and every clock-to-output time,
+  earliest and latest, is shorter at FF than at SS
+
+Setup and hold times at the inputs are only listed, because each is the
+difference of a data path and the clock latency, and both shrink at FF.
+``make handoff-bad`` shows that the checks fail on the edits under
+tests/cases: a fast view that carries the slow delays, and an abstract with a
+pin missing and M3 closed over the keep-out.
 
 
 Software rule for pass changes
