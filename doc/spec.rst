@@ -1090,5 +1090,12 @@ The models leave out the following:
 RTL freeze
 ----------
 
-The RTL is not yet frozen. The outline joins the specification's limits at
-freeze, and coverage joins the checks on each landing from then on.
+The RTL is frozen as of commit a428e45, the last commit that changed rtl/.
+Every bench run passes on it, coverage from all runs together is 100 % of
+lines and branches, 29 of 30 drawn mutants and 19 of 20 control mutants are
+caught, and the first ``make signoff`` on it gave SIGNOFF PASS (runs/06).
+Coverage joins the CI checks from the freeze on. A later change to the RTL
+needs a reason from a report, a review or a failing test, named in its commit.
+
+The outline at freeze is a core of 213.408 x 133.380 um in a die of
+215.568 x 135.540 um (1.6 to 1), which the limits should take up.
