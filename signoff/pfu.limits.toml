@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                  # twice the planned 50,000 cells
+cells = 80000                   # ceiling: twice the 40,000 placed cells estimated at NUM_MAD = 10
 
 [limits]
 ir_drop_pct = 3                 # static drop on each rail
@@ -68,3 +68,9 @@ output_ns = [0.0, 1.10]
 [[goal]]
 figure = "bench_hit_setups_per_kcycle"
 min = 1000                      # one setup per core cycle
+
+# OUTLINE AT 53% UTILIZATION AND 1.6:1, FROZEN AT 215.568 x 135.540 UM
+[[goal]]
+figure = "die_area_um2"
+min = 29100
+max = 29300
