@@ -6,39 +6,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Registers that may go into a column belong to the datapath units. A register that drives
-# more loads than this is a control or broadcast register (stage enable, tile origin) and
-# is left to the placer.
-set datapath_pattern {^u_(data_store|decode|rebase|out_port)[./]}
-set fanout_limit 16
-
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master isSequential] && [$master findMTerm D] ne "NULL"}]
-}
-
-# Inputs that carry data, not clocks or scan
-proc data_inputs {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm isClocked]} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] in {SE SI}} {
-      continue
-    }
-    lappend pins $iterm
-  }
-  return $pins
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 proc is_repeater {inst} {
@@ -51,34 +21,59 @@ proc is_repeater {inst} {
   return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}]
 }
 
-# Loads of a cell's outputs, counted through buffers and inverters, so that a control
-# register behind a buffer tree is seen as one.
-proc output_loads {inst} {
-  set count 0
-  set frontier [list $inst]
-  while {$frontier ne "" && $count <= 1000} {
-    set next {}
-    foreach cell $frontier {
-      foreach iterm [$cell getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-          if {![$load isInputSignal]} {
-            continue
-          }
-          set load_inst [$load getInst]
-          if {[is_repeater $load_inst]} {
-            lappend next $load_inst
-          } else {
-            incr count
-          }
-        }
+proc net_driver {net} {
+  global driver_of
+  if {$net in {NULL ""}} {
+    return ""
+  }
+  if {![info exists driver_of($net)]} {
+    set driver_of($net) ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_of($net) [$iterm getInst]
+        break
       }
     }
-    set frontier $next
   }
-  return $count
+  return $driver_of($net)
+}
+
+# Nets into a cell that carry data, not clocks, scan or ties
+proc data_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm isClocked] || [[$iterm getMTerm] getName] in {SE SI}} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && ![string match TIE* [[$driver getMaster] getName]]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Cells whose data inputs are on the nets
+proc loads_of {nets} {
+  set loads {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![$iterm isClocked] && [[$iterm getMTerm] getName] ni {SE SI}} {
+        lappend loads [$iterm getInst]
+      }
+    }
+  }
+  return $loads
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
 }
 
 # ROWS AND WHAT STANDS IN THEM
@@ -95,93 +90,75 @@ foreach inst [$block getInsts] {
 set site_width [[[$db findMaster TAPCELL_ASAP7_75t_R] getSite] getWidth]
 set row_height [[[$db findMaster TAPCELL_ASAP7_75t_R] getSite] getHeight]
 
-# Free x for a cell of the given width in the row piece at y that holds x (or ends within
-# reach of it), searching away from x in the given direction (-1 west, 1 east), or "" if the
-# piece has no room.
-set reach [expr {2 * $dbu}]
-proc free_x {y x width direction} {
-  global row_pieces taken site_width reach
-  if {![info exists row_pieces($y)]} {
-    return ""
-  }
-  # Where a macro covers the column, the search goes on in the next piece along.
-  set pieces [lsort -integer -index 0 $row_pieces($y)]
-  if {$direction < 0} {
-    set pieces [lreverse $pieces]
-  }
-  set first 1
-  foreach piece $pieces {
-    lassign $piece row_x0 row_x1 orient
-    set holds [expr {$x >= $row_x0 - $reach && $x < $row_x1 + $reach}]
-    set ahead [expr {$direction > 0 ? $row_x0 > $x : $row_x1 <= $x}]
-    if {!$holds && !($ahead && $first)} {
-      continue
-    }
-    if {$ahead && !$holds} {
-      set x [expr {$direction > 0 ? $row_x0 : $row_x1 - $width}]
-    }
-    set first 0
-    set x [expr {min(max($x, $row_x0), $row_x1 - $width)}]
-    set x [expr {$row_x0 + (($x - $row_x0) / $site_width) * $site_width}]
-    while {$x >= $row_x0 && $x + $width <= $row_x1} {
-      set clash ""
-      foreach span [expr {[info exists taken($y)] ? $taken($y) : {}}] {
-        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-          set clash $span
-          break
-        }
-      }
-      if {$clash eq ""} {
-        return [list $x $orient]
-      }
-      if {$direction < 0} {
-        set x [expr {$row_x0 + (([lindex $clash 0] - $width - $row_x0) / $site_width) * $site_width}]
-      } else {
-        set x [expr {$row_x0 + (([lindex $clash 1] - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
-      }
-    }
-  }
-  return ""
-}
-
-# Puts the cells side by side in the row nearest the target height that has room at the
-# column, moving out one row at a time.
+# Puts a cell in the row nearest the target height that has room for it. The band command,
+# given a row, returns the x range and the wanted x of the cell's west side in that row.
 set sites {}
-proc place_slice {cells x target_y direction kind bit} {
-  global taken row_height sites block
-  set base [expr {int(round(double($target_y) / $row_height)) * $row_height}]
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+proc place_cell {inst target_y row_reach kind bit band} {
+  global taken row_pieces row_height site_width sites block
+  set width [[$inst getMaster] getWidth]
+  set base [expr {int(round(double($target_y - $row_height / 2) / $row_height)) * $row_height}]
+  set steps 0
+  for {set step 1} {$step <= $row_reach} {incr step} {
+    lappend steps $step -$step
+  }
+  foreach step $steps {
     set y [expr {$base + $step * $row_height}]
-    set spots {}
-    set next $x
-    set fits 1
-    foreach inst $cells {
-      set width [[$inst getMaster] getWidth]
-      set start [expr {$direction < 0 ? $next - $width : $next}]
-      set spot [free_x $y $start $width $direction]
-      if {$spot eq ""} {
-        set fits 0
-        break
-      }
-      lappend spots [lindex $spot 0] [lindex $spot 1]
-      lappend taken($y) [list [lindex $spot 0] [expr {[lindex $spot 0] + $width}]]
-      set next [expr {$direction < 0 ? [lindex $spot 0] : [lindex $spot 0] + $width}]
-    }
-    if {!$fits} {
-      foreach inst [lrange $cells 0 [expr {[llength $spots] / 2 - 1}]] {
-        set taken($y) [lrange $taken($y) 0 end-1]
-      }
+    if {![info exists row_pieces($y)]} {
       continue
     }
-    foreach inst $cells {spot_x orient} $spots {
-      $inst setOrient $orient
-      $inst setLocation $spot_x $y
-      $inst setPlacementStatus PLACED
-      lappend sites [list [$inst getName] $spot_x $y $orient $kind $bit]
+    lassign [{*}$band $y $width] low high wanted
+    set spans [lsort -integer -index 0 [expr {[info exists taken($y)] ? $taken($y) : {}}]]
+    set best ""
+    foreach piece $row_pieces($y) {
+      lassign $piece row_x0 row_x1 orient
+      set gap_x0 [expr {max($low, $row_x0)}]
+      foreach span [concat $spans [list [list $row_x1 $row_x1]]] {
+        set gap_x1 [expr {min([lindex $span 0], $high, $row_x1)}]
+        set start [expr {$row_x0 + (($gap_x0 - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+        if {$gap_x1 - $start >= $width} {
+          set x [expr {min(max($wanted, $start), $gap_x1 - $width)}]
+          set x [expr {$row_x0 + (($x - $row_x0) / $site_width) * $site_width}]
+          if {$x >= $start && ($best eq "" || abs($x - $wanted) < abs([lindex $best 0] - $wanted))} {
+            set best [list $x $orient]
+          }
+        }
+        set gap_x0 [expr {max($gap_x0, [lindex $span 1])}]
+      }
     }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best x orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken($y) [list $x [expr {$x + $width}]]
+    lappend sites [list $inst $x $y $orient $kind $bit]
     return
   }
-  error "no room for the $kind slice of bit $bit near y [expr {$target_y / double([$block getDbUnitsPerMicron])}] um"
+  error "no room for [$inst getName] ($kind, $bit) near y [expr {$target_y / double([$block getDbUnitsPerMicron])}] um"
+}
+
+proc fixed_band {low high wanted y width} {
+  return [list $low $high $wanted]
+}
+
+# A column register stands within the column reach of its line, centred on it, and an output
+# register within the reach west of the edge. In a row whose east piece is cut short by a
+# macro (beside u_fill1), every column shares that piece, the deeper ones to the west.
+proc column_band {level y width} {
+  global row_pieces east_x west_x spacing column_reach
+  set line_x [expr {$east_x - $level * $spacing}]
+  foreach piece $row_pieces($y) {
+    lassign $piece row_x0 row_x1
+    if {$row_x1 >= $east_x && $row_x0 > $west_x} {
+      return [list $row_x0 $east_x [expr {$level == 0 ? $east_x - $width : max($row_x0, $line_x - $width / 2)}]]
+    }
+  }
+  if {$level == 0} {
+    return [list [expr {$east_x - $column_reach}] $east_x [expr {$east_x - $width}]]
+  }
+  return [list [expr {$line_x - $column_reach - $width / 2}] [expr {$line_x + $column_reach + $width / 2}] [expr {$line_x - $width / 2}]]
 }
 
 # MACROS AND PINS
@@ -191,170 +168,272 @@ foreach inst [$block getInsts] {
   }
 }
 set halo [expr {int(round(0.54 * $dbu))}]
+if {[array size data_macro] != 4} {
+  error "found [array size data_macro] data macros, not 4"
+}
 set macro_east 0
 foreach quarter {0 1 2 3} {
   set macro_east [expr {max($macro_east, [[$data_macro($quarter) getBBox] xMax])}]
 }
 
+set ports {}
+for {set bit 0} {[set bterm [$block findBTerm "rs_data\[$bit\]"]] ne "NULL"} {incr bit} {
+  lappend ports $bterm
+}
+lappend ports [$block findBTerm rs_valid]
+foreach bterm $ports {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # DATA REGISTERS
-# Each read data pin of a data SRAM feeds, through its fill mux, exactly one register. The
-# register sits at the pin's height beside the macro, in the channel it faces.
-set data_registers 0
+# Each read data pin of a data SRAM feeds, through its fill mux, exactly one register.
 foreach quarter {0 1 2 3} {
-  set macro $data_macro($quarter)
-  set box [$macro getBBox]
-  set faces_east [expr {[$macro getOrient] in {MY R180}}]
-  for {set bit 0} {$bit < 128} {incr bit} {
-    set pin [$macro findITerm "rd_out\[$bit\]"]
-    set pin_box [$pin getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set frontier [list [$pin getNet]]
+  foreach pin [$data_macro($quarter) getITerms] {
+    if {![regexp {^rd_out\[([0-9]+)\]$} [[$pin getMTerm] getName] -> bit]} {
+      continue
+    }
+    set nets [list [$pin getNet]]
     set found {}
-    for {set level 0} {$level < 4 && $found eq "" && $frontier ne ""} {incr level} {
-      set next_frontier {}
-      foreach net $frontier {
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal] || [$iterm isClocked]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          if {[[$inst getMaster] isBlock]} {
-            continue
-          }
-          if {[is_register $inst]} {
-            if {[[$iterm getMTerm] getName] ni {SE SI} && $inst ni $found} {
-              lappend found $inst
-            }
-            continue
-          }
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next_frontier [$out getNet]
-            }
-          }
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+      foreach inst [loads_of [list [lindex $nets $i]]] {
+        if {[[$inst getMaster] isBlock] || $inst in $found} {
+          continue
+        }
+        if {[is_register $inst]} {
+          lappend found $inst
+        } elseif {![[$inst getMaster] isSequential]} {
+          lappend nets {*}[output_nets $inst]
         }
       }
-      set frontier $next_frontier
     }
     if {[llength $found] != 1} {
       error "read data bit $bit of u_data$quarter reaches [llength $found] registers"
     }
     set register [lindex $found 0]
-    set bit_of($register) data
-    if {$faces_east} {
-      place_slice $found [expr {[$box xMax] + $halo}] [expr {$pin_y - $row_height / 2}] 1 data [expr {128 * $quarter + $bit}]
-    } else {
-      place_slice $found [expr {[$box xMin] - $halo}] [expr {$pin_y - $row_height / 2}] -1 data [expr {128 * $quarter + $bit}]
-    }
-    incr data_registers
+    set data_pin($register) [list $quarter $bit $pin]
+    set forward($register) 1
   }
 }
 
-# DATAPATH REGISTERS BY DISTANCE FROM THE PORT
-# A search backwards from all rs_data ports at once gives each cell its nearest output bit
-# and the number of registers on the way, which picks the column.
-set queue {}
-for {set bit 0} {$bit < 544} {incr bit} {
-  set net [[$block findBTerm "rs_data\[$bit\]"] getNet]
-  set driver [net_driver $net]
-  while {$driver ne "" && ![is_register $driver] && [data_inputs $driver] ne ""} {
-    set driver [net_driver [[lindex [data_inputs $driver] 0] getNet]]
-  }
-  if {$driver eq "" || ![is_register $driver]} {
-    error "rs_data\[$bit\] is not driven by a register"
-  }
-  set nearest($driver) $bit
-  set depth($driver) 0
-  lappend queue $driver
+# REGISTERS ON THE PATHS TO THE PORT
+# Forward from the data registers and backward from the ports. A register reached both ways
+# lies between the read data pins and the output port.
+set nets {}
+foreach register [array names data_pin] {
+  lappend nets {*}[output_nets $register]
 }
-for {set head 0} {$head < [llength $queue]} {incr head} {
-  set inst [lindex $queue $head]
-  foreach iterm [data_inputs $inst] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+for {set i 0} {$i < [llength $nets]} {incr i} {
+  foreach inst [loads_of [list [lindex $nets $i]]] {
+    if {[info exists forward($inst)] || [[$inst getMaster] isBlock]} {
       continue
     }
-    set driver [net_driver $net]
-    if {$driver eq "" || [info exists nearest($driver)] || [[$driver getMaster] isBlock]} {
-      continue
+    set forward($inst) 1
+    if {[is_register $inst] || ![[$inst getMaster] isSequential]} {
+      lappend nets {*}[output_nets $inst]
     }
-    set nearest($driver) $nearest($inst)
-    set depth($driver) [expr {$depth($inst) + [is_register $driver]}]
-    lappend queue $driver
   }
 }
 
-foreach bit {0 1} {
-  set box [[lindex [[$block findBTerm "rs_data\[$bit\]"] getBPins] 0] getBBox]
-  set port_y($bit) [expr {([$box yMin] + [$box yMax]) / 2}]
+# Depth counts the registers after a register up to the port, which picks its column.
+set nets {}
+foreach bterm $ports {
+  lappend nets [$bterm getNet]
 }
-set pin_pitch [expr {$port_y(1) - $port_y(0)}]
+set level 0
+while {$nets ne ""} {
+  set registers {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set inst [net_driver [lindex $nets $i]]
+    if {$inst eq "" || [info exists depth($inst)] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set depth($inst) $level
+    if {[is_register $inst]} {
+      lappend registers $inst
+    } elseif {![[$inst getMaster] isSequential]} {
+      lappend nets {*}[data_nets $inst]
+    }
+  }
+  set nets {}
+  foreach register $registers {
+    lappend nets {*}[data_nets $register]
+  }
+  incr level
+}
 
-# Only registers between the data registers and the port take a column.
 set data_depth 1000
-foreach inst [array names bit_of] {
-  if {[info exists depth($inst)]} {
-    set data_depth [expr {min($data_depth, $depth($inst))}]
+foreach register [array names data_pin] {
+  if {[info exists depth($register)]} {
+    set data_depth [expr {min($data_depth, $depth($register))}]
+    set traced($register) 1
   }
 }
+
+# Clock gate of a register
+proc clock_gate {register} {
+  set driver [net_driver [[$register findITerm CLK] getNet]]
+  while {$driver ne "" && [is_repeater $driver]} {
+    set driver [net_driver [lindex [data_nets $driver] 0]]
+  }
+  return $driver
+}
+
+# Every register on the paths takes a column. So do the other registers behind the same clock
+# gates (the tile origin and the last flag), which complete the pipeline words.
+set column_registers {}
+foreach inst [array names depth] {
+  if {![info exists forward($inst)] || ![is_register $inst] || [info exists data_pin($inst)]} {
+    continue
+  }
+  if {$depth($inst) >= $data_depth} {
+    error "[$inst getName] lies after the data registers but [expr {$depth($inst) + 1}] registers before the port"
+  }
+  lappend column_registers $inst
+  set traced($inst) 1
+  set word_gate([clock_gate $inst]) 1
+}
+foreach inst [array names depth] {
+  if {![info exists forward($inst)] && [is_register $inst] && $depth($inst) < $data_depth \
+    && [info exists word_gate([clock_gate $inst])]} {
+    lappend column_registers $inst
+  }
+}
+
+# HEIGHTS IN THE COLUMNS
+# A search from all ports at once gives each cell the output bit it reaches through the
+# fewest cells, not counting buffers and inverters.
+set current {}
+for {set index 0} {$index < [llength $ports]} {incr index} {
+  set inst [net_driver [[lindex $ports $index] getNet]]
+  if {$inst ne "" && ![info exists nearest($inst)]} {
+    set nearest($inst) $index
+    lappend current $inst
+  }
+}
+while {$current ne ""} {
+  set next {}
+  for {set i 0} {$i < [llength $current]} {incr i} {
+    set inst [lindex $current $i]
+    if {[[$inst getMaster] isBlock] || ([[$inst getMaster] isSequential] && ![is_register $inst])} {
+      continue
+    }
+    foreach net [data_nets $inst] {
+      set driver [net_driver $net]
+      if {$driver eq "" || [info exists nearest($driver)]} {
+        continue
+      }
+      set nearest($driver) $nearest($inst)
+      if {[is_repeater $driver]} {
+        lappend current $driver
+      } else {
+        lappend next $driver
+      }
+    }
+  }
+  set current $next
+}
+
+# A register stands at the median height of the pins that its loads reach first. A register
+# with loads in many bits (a multiplicand or the tile origin) thus sits among most of them,
+# with the multiply-add that it feeds rather than the one pass-through register.
+foreach inst $column_registers {
+  set heights {}
+  set nets [output_nets $inst]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach load [loads_of [list [lindex $nets $i]]] {
+      if {[is_repeater $load]} {
+        lappend nets {*}[output_nets $load]
+      } elseif {[info exists nearest($load)]} {
+        lappend heights [lindex $port_y $nearest($load)]
+      }
+    }
+  }
+  if {$heights eq ""} {
+    set height [lindex $port_y $nearest($inst)]
+  } else {
+    set height [lindex [lsort -integer $heights] [expr {([llength $heights] - 1) / 2}]]
+  }
+  set bit 0
+  while {$bit < [llength $port_y] - 1 && abs([lindex $port_y [expr {$bit + 1}]] - $height) < abs([lindex $port_y $bit] - $height)} {
+    incr bit
+  }
+  lappend column($depth($inst),$height) $inst
+  set column_pin($depth($inst),$height) [[lindex $ports $bit] getName]
+}
+
+# PLACEMENT
+# Data registers stand at their pin's height beside the macro, in the channel it faces.
+set channel_share [expr {9 * $dbu}]
+foreach register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [array names data_pin]] {
+  lassign $data_pin($register) quarter bit pin
+  set macro_box [$data_macro($quarter) getBBox]
+  set pin_box [$pin getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$register getMaster] getWidth]
+  if {[$pin_box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x_low [expr {[$macro_box xMax] + $halo}]
+    set x_high [expr {[$macro_box xMax] + $channel_share}]
+    set x_wanted $x_low
+  } else {
+    set x_low [expr {[$macro_box xMin] - $channel_share}]
+    set x_high [expr {[$macro_box xMin] - $halo}]
+    set x_wanted [expr {$x_high - $width}]
+  }
+  place_cell $register $pin_y 1 data "u_data$quarter/rd_out\[$bit\]" [list fixed_band $x_low $x_high $x_wanted]
+}
+
+# Columns run from the east edge (output registers) to 3 um east of the data macros, evenly
+# spaced by depth, the deepest first.
 set deepest 0
-foreach inst [array names nearest] {
-  if {![is_register $inst] || [info exists bit_of($inst)] || $depth($inst) >= $data_depth} {
-    continue
-  }
-  if {![regexp $datapath_pattern [$inst getName]] || [output_loads $inst] > $fanout_limit} {
-    continue
-  }
-  lappend column($depth($inst),$nearest($inst)) $inst
+foreach inst $column_registers {
   set deepest [expr {max($deepest, $depth($inst))}]
 }
-
-# Columns run from the east edge (output registers) to just east of the macros (decode
-# operands), evenly spaced by register depth. The output column fills westward from the
-# edge, the others eastward from their line.
-set core [$block getCoreArea]
-set east_x [expr {[$core xMax] - $halo}]
+set east_x [expr {[[$block getCoreArea] xMax] - $halo}]
 set west_x [expr {$macro_east + 3 * $dbu}]
 set spacing [expr {$deepest > 0 ? ($east_x - $west_x) / $deepest : 0}]
-set datapath_registers 0
-for {set level 0} {$level <= $deepest} {incr level} {
-  set column_x [expr {$east_x - $level * $spacing}]
-  for {set bit 0} {$bit < 544} {incr bit} {
-    if {![info exists column($level,$bit)]} {
-      continue
+set column_reach [expr {9 * $dbu}]
+for {set level $deepest} {$level >= 0} {incr level -1} {
+  set heights {}
+  foreach key [array names column $level,*] {
+    lappend heights [lindex [split $key ,] 1]
+  }
+  foreach height [lsort -integer $heights] {
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $column($level,$height)] {
+      place_cell $inst $height 6 "column $level" $column_pin($level,$height) [list column_band $level]
     }
-    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $column($level,$bit)]
-    set direction [expr {$level == 0 ? -1 : 1}]
-    place_slice $cells $column_x [expr {$port_y(0) + $bit * $pin_pitch - $row_height / 2}] $direction column$level $bit
-    incr datapath_registers [llength $cells]
-    incr per_level($level) [llength $cells]
+    incr per_column($level) [llength $column($level,$height)]
   }
 }
 
-# FIX AND RECORD
-foreach site $sites {
-  set inst [$block findInst [lindex $site 0]]
-  $inst setPlacementStatus FIRM
-}
-
-if {$data_registers != 512} {
-  error "found $data_registers data registers, not 512"
-}
+# TABLE AND REPORT
 set table [open $::env(RESULTS_DIR)/bitslice.tsv w]
 puts $table "instance\tmaster\tx_um\ty_um\torient\tkind\tbit"
 foreach site $sites {
-  lassign $site name x y orient kind bit
-  set master [[[$block findInst $name] getMaster] getName]
-  puts $table [format "%s\t%s\t%.3f\t%.3f\t%s\t%s\t%d" $name $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient $kind $bit]
+  lassign $site inst x y orient kind bit
+  puts $table [format "%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient $kind $bit]
+  regexp {^[^./]+} [$inst getName] unit
+  incr placed([list $kind $unit [expr {[info exists traced($inst)] ? "traced" : "word"}]])
+  set groups([list $kind $unit]) 1
 }
 close $table
 
 set report [open $::env(REPORTS_DIR)/bitslice.txt w]
-puts $report "data registers $data_registers"
-puts $report "datapath registers $datapath_registers in [expr {$deepest + 1}] columns"
-foreach level [lsort -integer [array names per_level]] {
+puts $report "data registers [array size data_pin]"
+puts $report "column registers [llength $column_registers] in [expr {$deepest + 1}] columns"
+for {set level 0} {$level <= $deepest} {incr level} {
   puts $report [format "column %d at x %.3f um: %d registers" $level \
-    [expr {($east_x - $level * $spacing) / double($dbu)}] $per_level($level)]
+    [expr {($east_x - $level * $spacing) / double($dbu)}] $per_column($level)]
+}
+puts $report ""
+puts $report [format "%-10s %-14s %7s %7s" stage unit traced "in word"]
+foreach key [lsort -dictionary [array names groups]] {
+  set values {}
+  foreach field {traced word} {
+    lappend values [expr {[info exists placed([list {*}$key $field])] ? $placed([list {*}$key $field]) : 0}]
+  }
+  puts $report [format "%-10s %-14s %7d %7d" {*}$key {*}$values]
 }
 close $report
 

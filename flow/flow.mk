@@ -65,13 +65,13 @@ place: $(PD_DIR)/5_place.odb
 cts: $(PD_DIR)/6_cts.odb
 	DESIGN_DB=$< BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice_cts.log 2>&1 || \
 	  { tail -n 20 $(PD_DIR)/check_bitslice_cts.log; exit 1; }
-	tail -n 1 $(PD_DIR)/check_bitslice_cts.log
+	sed -n '/^stage /,$$p' $(PD_DIR)/check_bitslice_cts.log
 	cat $(PD_DIR)/reports/cts_slack.txt $(PD_DIR)/reports/cts_cells.txt $(PD_DIR)/reports/cts_srams.txt
 
 route: $(PD_DIR)/7_route.odb
 	DESIGN_DB=$< BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice_route.log 2>&1 || \
 	  { tail -n 20 $(PD_DIR)/check_bitslice_route.log; exit 1; }
-	tail -n 1 $(PD_DIR)/check_bitslice_route.log
+	sed -n '/^stage /,$$p' $(PD_DIR)/check_bitslice_route.log
 	cat $(PD_DIR)/reports/route_global_slack.txt $(PD_DIR)/reports/route.txt
 
 # GDS
@@ -104,17 +104,20 @@ check-floorplan: $(CHECK_DB)
 	DESIGN_DB=$(CHECK_DB) BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv \
 	  $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice.log 2>&1 || \
 	  { tail -n 20 $(PD_DIR)/check_bitslice.log; exit 1; }
-	tail -n 1 $(PD_DIR)/check_bitslice.log
+	sed -n '/^stage /,$$p' $(PD_DIR)/check_bitslice.log
 
-# The bit-slice check must fail when one register is off its site.
+# The bit-slice check must fail on a traced register that the placement left out. A copy of
+# the placed design has one decode register unfixed, moved and dropped from the table.
 check-bitslice-bad: $(PD_DIR)/5_place.odb
-	sed -f tests/cases/bitslice_moved.sed $(PD_DIR)/bitslice.tsv > $(PD_DIR)/bitslice_bad.tsv
-	@test "$$(diff $(PD_DIR)/bitslice.tsv $(PD_DIR)/bitslice_bad.tsv | grep -c '^>')" -eq 1 || \
-	  { echo "the bad table must differ in exactly one register"; exit 1; }
-	@if DESIGN_DB=$(PD_DIR)/5_place.odb BITSLICE_TABLE=$(PD_DIR)/bitslice_bad.tsv \
+	DESIGN_DB=$< BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv \
+	  BAD_DB=$(PD_DIR)/bitslice_bad.odb BAD_TABLE=$(PD_DIR)/bitslice_bad.tsv \
+	  $(PNR) tests/cases/bitslice_left_out.tcl > $(PD_DIR)/bitslice_bad.log 2>&1 || \
+	  { tail -n 20 $(PD_DIR)/bitslice_bad.log; exit 1; }
+	@if DESIGN_DB=$(PD_DIR)/bitslice_bad.odb BITSLICE_TABLE=$(PD_DIR)/bitslice_bad.tsv \
 	  $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice_bad.log 2>&1; then \
-	  echo "bit-slice check passed a moved register"; exit 1; fi
-	grep 'off its site' $(PD_DIR)/check_bitslice_bad.log
+	  echo "bit-slice check passed a register left out of its column"; exit 1; fi
+	grep -E '^off its column: u_decode\.edge_a_q.*not fixed; not in the placement table$$' $(PD_DIR)/check_bitslice_bad.log
+	grep -E 'off their columns 1$$' $(PD_DIR)/check_bitslice_bad.log
 
 # The check must fail on the bad floorplan and settings kept under tests/cases.
 check-floorplan-bad:
@@ -124,6 +127,8 @@ check-floorplan-bad:
 	  $(PNR) flow/check_floorplan.tcl > $(PD_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad floorplan"; exit 1; fi
 	grep -E '^FAIL|failed$$' $(PD_DIR)/check_floorplan_bad.log
+	@test "$$(grep -cE '^FAIL +corridor_(blockage|routing|instances|rows|shapes|pins) ' $(PD_DIR)/check_floorplan_bad.log)" -eq 6 || \
+	  { echo "expected every corridor rule to fail on the bad floorplan"; exit 1; }
 
 # PICTURES
 picture: $(PD_DIR)/place.png $(PD_DIR)/floorplan.png $(PD_DIR)/final.png
