@@ -222,3 +222,118 @@ g). They were fixed in the same way.
 
 Any later change to the architecture gets the same review before it is made,
 and its cases are added here.
+
+Floorplan of the frozen outline and the sensor corridor
+-------------------------------------------------------
+
+Freezing the outline and opening a corridor from the keep-out to the north
+edge changed the floorplan, so it was reviewed in the same way, with only the
+requirements, the specification and the floorplan script in hand, by reading
+and arithmetic. The review raised twelve findings (h to s). Those that needed
+a change were fixed before run 07_corridor; the others are answered here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - finding
+     - severity
+     - decision
+     - covered by
+   * - h
+     - The outline's 1.6:1 and the keep-out hold for the core, while the die
+       is 1.59:1. Taken on the die, the keep-out would start 0.39 um further
+       west and end 0.35 um further north.
+     - must fix
+     - Kept on the core, which holds the rows. The specification (Outline)
+       and doc/integration.rst now say so and give every box in die
+       coordinates.
+     - text only
+   * - i
+     - The keep-out was rounded to the nearest row, so its top edge stood
+       27 nm below the exact square's.
+     - must fix
+     - Each edge is rounded outward. The top edge moved from 87.750 to
+       88.020 um, and the corridor starts there.
+     - floorplan check rule ``keepout_square``
+   * - j
+     - The corridor took its position from the west tag column, which follows
+       the strap pitch and the macro sizes, so it could move unseen.
+     - must fix
+     - The corridor is a fixed box (x 79.542 to 83.646 um) in the floorplan
+       script, the floorplan check and the abstract check. The script stops
+       if a macro stands in it.
+     - floorplan check ``corridor_*`` rules, abstract check
+   * - k
+     - Nothing said how the LEF abstract shows the keep-out and the corridor.
+       As obstructions they would close both to the top.
+     - must fix
+     - The abstract is written with both open on M1 to M4, and the top checks
+       DRC against the block's GDS (specification, Sensor corridor).
+     - abstract check and its bad input
+   * - l
+     - The corridor's 32 signals, supply pair and 0.1 mA are assumptions with
+       no source, and the entry may not face the sensor's pins.
+     - should fix
+     - Open. The requirements give no pin list or current for the sensor and
+       monitor. The assumptions stand in the specification and in
+       doc/integration.rst, which asks the top to confirm them.
+     - not covered
+   * - m
+     - The routing cost of the corridor was not worked out. With the keep-out
+       and the SRAM row it forms a wall on M1 to M4 from south to north.
+     - should fix
+     - Measured: global routing finishes without overflow, and detailed
+       routing without violations, in run 07_corridor (runs/).
+     - run 07_corridor
+   * - n
+     - The fill SRAMs' pins face the pinless side of ``u_data1`` and the
+       datapath, not the channels of the quarters they hold.
+     - must fix
+     - Kept. The macros obstruct only M1 to M4, so the wires leave on M5 to
+       M7 over the neighbour, and no fill path binds (+65 ps setup into a
+       fill SRAM, +350 ps out of one, +55 ps hold). The script's comment was
+       wrong and is corrected.
+     - run 07_corridor timing reports
+   * - o
+     - The Macros section and the script still described the stacked
+       arrangement, which the frozen core cannot take.
+     - should fix
+     - The stacked branch is removed from the script, which stops if the core
+       could take it, and the section describes the split arrangement.
+     - text and script
+   * - p
+     - The per-pin lengths were those of the planned 226 x 141 um outline, and
+       the north and west pin order follows each netlist.
+     - should fix
+     - The table is recomputed. The pin order file of the release fixes the
+       positions for the top, and a netlist that moves a north or west pin
+       changes the interface. Pins are not yet frozen by the script.
+     - hand-off pin order check
+   * - q
+     - Utilization leaves out the corridor but not other areas without rows,
+       and with 8,977 um^2 of macros it says little about cell density.
+     - should fix
+     - The definition stays as the requirements give it. The floorplan
+       report adds the standard cells over the rows' own area.
+     - floorplan report
+   * - r
+     - "No M1 to M4 shape" in the keep-out and corridor rests on the row cuts
+       alone.
+     - should fix
+     - Already checked: the floorplan check looks for instances, rows, wires,
+       vias, supply shapes and pins of the block on M1 to M4 in both boxes,
+       in CI on the placed design and in ``make signoff`` on the routed one.
+     - floorplan check and its bad input
+   * - s
+     - Which of the four instances holds the sensor, which orientations the
+       top may use and what the corridor's mouth faces are not stated, and
+       coupling between the block's M5 to M7 and the top's corridor wires is
+       in neither extraction.
+     - note
+     - doc/integration.rst states that every instance has the keep-out and
+       corridor, that a mirrored instance moves the mouth with it, and that
+       the top extracts its corridor wires with the block's layout.
+     - text only
+

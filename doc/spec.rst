@@ -11,7 +11,7 @@ block delivers one setup per core cycle. Misses fetch 64-byte records over the
 same AXI4 read master into a 64-entry fill buffer and retire in list order.
 
 The GPU has four instances, one per raster pipe. The block is hardened flat on
-ASAP7 at 1.0 GHz with ten SRAM macros and about 50,000 placed cells. Its ports,
+ASAP7 at 1.0 GHz with ten SRAM macros and about 40,000 placed cells. Its ports,
 AHB registers and the outcome wherever requests meet are given in
 doc/interface.rst, and the rules for the GPU top in doc/integration.rst.
 
@@ -703,27 +703,168 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline follows from the area estimate, 53% utilization and an
-aspect ratio of 1.6:1. Utilization is (standard cells without fill and decap +
-macros) / (core - keep-out). The keep-out is a square of H/5, so its area is
-H^2 / 25.
+The outline is frozen at the size that the first synthesis gave at 53%
+utilization and an aspect ratio of 1.6:1. Utilization is (standard cells
+without fill and decap + macros) / (core - keep-out - corridor), where the
+corridor counts only with its part inside the core. The keep-out is a square
+of H/5, so its area is H^2 / 25 before it is rounded to the grid.
 
-* The macros take 4 x 1,404.5 + 2 x 1,556.1 + 4 x 61.7 = 8,977 um^2.
-* The standard cells take about 7,500 um^2 at ``NUM_MAD`` = 10 (estimate).
-* The core less the keep-out is then (7,500 + 8,977) / 0.53 = 31,089 um^2.
+The outline's proportions and the keep-out are taken on the core, the area
+that holds rows. The die adds a ring of 1.08 um on each side, so the die is
+1.59:1, and the top should read every coordinate below in die coordinates,
+which are the LEF's.
+
+The areas come from the floorplan report of run 06_first_signoff (commit
+7db5d1f) on the netlist of run 01_trial_synthesis. Flops count at the size of
+the scan twins that replace them, and taps at one per 40 um of every full row.
+The floorplan script holds the resulting outline fixed and reports the
+utilization of each new netlist in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - area (um^2)
+   * - standard cells of the synthesized netlist
+     - 4,990.3
+   * - growth from the scan twins
+     - 661.3
+   * - taps (estimate)
+     - 91.3
+   * - macros, 4 x 1,404.5 + 2 x 1,556.1 + 4 x 61.7
+     - 8,977.0
+   * - total
+     - 14,719.9
+
+* The core less the keep-out must be 14,719.9 / 0.53 = 27,773 um^2.
 * With W = 1.6 H that area is 1.6 H^2 - H^2 / 25 = 1.56 H^2, so
-  H = sqrt(31,089 / 1.56) = 141.2 um and W = 225.9 um.
+  H = sqrt(27,773 / 1.56) = 133.4 um.
+* Rounded to whole rows of 0.27 um and sites of 0.054 um, the core is 494
+  rows of 3,952 sites, 213.408 x 133.380 um.
+* The die adds a margin of 1.08 um (four rows, twenty sites) on each side and
+  is 215.568 x 135.540 um, or 29,218 um^2.
+* The utilization at the floorplan is then 14,719.9 / (28,464.4 - 721.7) =
+  53.06% without the corridor and 53.43% with it.
 
-The core is therefore about 226 x 141 um. The first synthesis sets the final
-figure, which is recorded in runs/.
+The core is lower than the 137 um that a fill SRAM above each data pair needs
+(see Macros), so the split arrangement is used. ``u_fill0`` stands below the
+keep-out between the two data pairs and ``u_fill1`` in the south-west corner
+of the datapath region, east of ``u_data3``.
+
+Utilization at the frozen outline moves only with the netlist and with what
+the flow adds to it. The figures below are the cell areas of run
+06_first_signoff over the core less the keep-out and the corridor
+(27,552.1 um^2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - cells (um^2)
+     - utilization
+   * - floorplan (netlist, scan twins, estimated taps)
+     - 5,742.9
+     - 53.43%
+   * - placement (placed taps, repair buffers)
+     - 6,072.3
+     - 54.62%
+   * - clock tree (tree and hold buffers)
+     - 6,285.0
+     - 55.39%
+   * - final (repair on global routes)
+     - 6,320.9
+     - 55.52%
+
+The floorplan check therefore holds the placed and the routed design between
+53.0% and 56.0%. No step after the floorplan removes area, so a figure below
+the target means that the netlist lost cells. The routed design stands 2.5
+points above the target: 0.06 from rounding the outline and the keep-out, 0.37
+for the corridor and 2.09 from the flow. The remaining 0.5 points (about
+135 um^2, some 900 cells at the routed design's mean of 0.15 um^2) cover
+repair that varies between netlists and placements.
+
+Macros take 8,977 of the 14,720 um^2, so the figure says little about the
+density of the standard cells alone. The floorplan report also gives the
+standard cells over the area of the rows that can be placed.
+
+Keep-out
+~~~~~~~~
 
 The keep-out for the SoC's thermal sensor and process monitor is a square of
-H/5 = 28.2 um centred at 0.4 W and 0.55 H (90.4, 77.6 um). It spans about x 76
-to 104 and y 63 to 92. It is a placement blockage with routing blockages on M1
-to M4. Rows are cut at its edges before taps and the grid are built, and the
-rows that only touch it are cut as well, so no tap, rail or via lands inside.
-The block uses M5 to M9 over it, signals on M5 to M7 and the grid on M8 and
-M9.
+H/5 centred at 0.4 W and 0.55 H of the core, x 73.105 to 99.781 um and y
+61.101 to 87.777 um in die coordinates. Each edge is rounded outward to the
+next site or row, so the keep-out holds the exact square and spans x 73.062 to
+99.792 um and y 61.020 to 88.020 um (26.730 x 27.000 um). The floorplan check
+fails if the frozen box does not hold the exact square. It is a placement
+blockage with routing blockages on M1 to M4. Rows are cut at its edges before
+taps and the grid are built, and the rows that only touch it are cut as well,
+so no tap, rail or via lands inside. The block uses M5 to M9 over it, signals
+on M5 to M7 and the grid on M8 and M9.
+
+Sensor corridor
+~~~~~~~~~~~~~~~
+
+The GPU top wires the sensor and monitor in its own M1 to M4, so a corridor
+closed to the block's cells and M1 to M4 runs from the keep-out to the nearest
+edge that the data flow leaves free. The west, south and east sides of the
+keep-out are taken by ``u_data1``, ``u_fill0`` and ``u_data2``. The north edge
+is 47.8 um above the keep-out, across the walker and lookup logic.
+
+The corridor spans x 79.542 to 83.646 um and y 88.020 um (the top of the
+keep-out) to 135.540 um (the die edge). It lies along the west side of the
+west tag column (``u_tag1`` and ``u_tag0``), which has no pins, so it leaves
+the compare logic in the channel between the tag columns whole and cuts no row
+into a piece too short for a tap. No M9 strap pair lies over it, and the
+tag SRAMs keep their places. The box is a fixed figure of the floorplan, not
+derived from the macros, and the floorplan script stops if a macro would stand
+in it.
+
+The width is 4.104 um, or 76 sites and 114 M3 tracks. It assumes 32 signals
+and one supply pair for the sensor and monitor, run along the corridor on M3
+(vertical, 36 nm pitch, 18 nm minimum width, 378 nm widest). M2 and M4 serve
+only to turn into the corridor at the north edge and into the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - wiring
+     - M3 tracks
+     - width (um)
+   * - 32 signals at minimum width on every other track
+     - 64
+     - 2.304
+   * - supply pair, two 0.378 um stripes per net, each stripe
+       with its spacing on 11 tracks
+     - 44
+     - 1.584
+   * - clearance to the block's shapes, three tracks on each side
+     - 6
+     - 0.216
+   * - total
+     - 114
+     - 4.104
+
+Each supply net then has about 41 ohm along the corridor (0.65 ohm per square
+on M3), which drops 4 mV at 0.1 mA. A sensor and monitor that draw more need
+more stripes and a wider corridor.
+
+The corridor is closed like the keep-out. It is a placement blockage up to the
+core edge, and its routing blockages on M1 to M4 reach the die edge. Rows are
+cut four sites (0.216 um) short of its edges before taps and the grid are
+built, so no tap, rail or via lands inside, and the grid has no M1 to M4 shape
+there. The four sites keep cells from abutting the routing blockages, where
+the router could not meet the spacing and end-of-line rules on M2 and M4. The
+block's signals cross it on M6, the only horizontal signal layer above M4. Its
+190.6 um^2 inside the core (4.104 x 46.440 um) are left out of the
+utilization.
+
+The LEF abstract leaves the keep-out and the corridor open on M1 to M4, and
+its check fails on an obstruction in either. The top's own wires then run
+inside the block's boundary, so the top checks its DRC against the block's
+GDS, not against the abstract alone.
 
 Macros
 ~~~~~~
@@ -732,31 +873,95 @@ The data SRAMs are 16.72 x 84 um and stand upright in two facing pairs. Each
 pair has an 18 um channel between the macros for their 256 data registers, so
 a pair is 16.72 + 18 + 16.72 = 51.4 um wide. At 84 um a pair cannot stand above
 or below the keep-out, so ``u_data0`` and ``u_data1`` sit west of it and
-``u_data2`` and ``u_data3`` east of it, on the south edge.
+``u_data2`` and ``u_data3`` east of it, on the south edge. The macros have
+their pins on one long side, which faces west in R0, so ``u_data0`` and
+``u_data2`` are mirrored (MY) to face the channel of their pair.
 
-Each fill SRAM (33.25 x 46.8 um) stands above the pair whose quarters it holds,
-``u_fill0`` over quarters 0 and 1 and ``u_fill1`` over quarters 2 and 3, with
-its pins towards the same channel. The stack is 2 + 84 + 2 + 46.8 + 2 =
-136.8 um, so it needs a core height of 137 um, against 141 um. The 2 um junction
-between the macros is a halo with no rows, since no pins face it. If the first
-synthesis gives a core lower than 137 um, ``u_fill0`` moves below the keep-out
-between the pairs and ``u_fill1`` to the south-west corner of the datapath
-region.
+A fill SRAM (33.25 x 46.8 um) above each pair would need a core of 2 + 84 + 2
++ 46.8 + 2 = 136.8 um, and the frozen core is 133.38 um high. ``u_fill0``
+therefore stands below the keep-out between the two pairs, in R0, with its
+pins toward the pinless side of ``u_data1`` across a 2 um slot that has no
+rows. ``u_fill1`` stands east of ``u_data3`` at the south-west corner of the
+datapath region, mirrored, with its pins toward the datapath. The macros
+obstruct only M1 to M4, so the wires of both leave on M5 to M7 over the
+neighbouring macro. No fill path binds: in run 07_corridor the worst setup
+slack into a fill SRAM is +65 ps and out of one +350 ps (slow corner), and the
+worst hold slack into one +55 ps (fast corner).
 
-The four tag SRAMs (5.51 x 11.2 um) sit with the lookup and retire logic in the
-middle column around the keep-out. All macros keep their M4 pins on horizontal
-tracks (R0, MY, MX or R180) and sit a few microns clear of the core edge. Row
+The four tag SRAMs (5.51 x 11.2 um) stand in two columns of two above the
+keep-out, the west column mirrored, with the compare logic in the channel
+between them. The columns sit under M9 strap pairs. All macros keep their M4
+pins on horizontal tracks and sit a few microns clear of the core edge. Row
 segments shorter than 14 um, between macros or between a macro and the
 keep-out, are removed, because they would get no tap.
 
 Data flows west to east. The AHB slave and crossings sit on the west edge, the
 AXI and walker logic in the north middle above the keep-out, the lookup and
-retire below it, and the decode, multiply-adds and output register in the east
-region. A script of the team's places every register from the data macros'
-outputs to the output port (data, decode, rebase and output registers) in
-bit-ordered columns that align with the macro data pins and the east pin order.
-It fixes them before the logic is placed and runs on each netlist. No such
-register may be off its site after routing.
+retire around the tag columns, and the decode, multiply-adds and output
+register in the east region. A script of the team's places every register from the data macros'
+outputs to the output port in bit-ordered columns. It runs on each netlist and
+fixes the registers (FIRM) before the logic is placed. No such register may be
+off its site after routing. The script finds the registers by tracing the
+netlist forward from the ``rd_out`` pins of ``u_data0`` to ``u_data3`` and
+backward from ``rs_data`` and ``rs_valid``, through logic and registers but not
+through clock, scan or tie pins. A register reached both ways is on those paths.
+The other registers behind the same clock gates (the tile origin and the last
+flag) complete the pipeline words and are placed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - column
+     - registers
+     - position
+   * - data
+     - data registers
+     - beside each data SRAM in the channel it faces, at the height of the
+       register's ``rd_out`` pin
+   * - 3
+     - decode operands
+     - 3 um east of the data SRAMs
+   * - 2
+     - rebase stage 1
+     - at even steps between columns 3 and 0
+   * - 1
+     - setup register and output buffer
+     - at even steps between columns 3 and 0
+   * - 0
+     - output register
+     - 0.54 um inside the east edge, filled westward
+
+A register's column is the fewest registers after it on the way to the port.
+Its height is that of the ``rs_data`` pin that its loads reach through the
+fewest cells, not counting buffers and inverters. Where its loads reach several
+bits it takes the median of their heights. A multiplicand or a broadcast
+operand such as the tile origin therefore stands among the multiply-adds that
+it feeds, and its buffer tree runs up and down the column from there. The one
+pass-through register that it also feeds gets the long wire, on a path with
+most of a cycle to spare. The decode stage keeps one copy of the tile origin
+per edge or plane, so each copy spans only its own field. Beside ``u_fill1``
+the macro covers the lines of columns 2 and 3, and there all columns share the
+row from the macro's east side to the edge, the deeper ones to the west.
+
+No register on these paths is left to the placer, whatever its fan-out, and no
+class of register is excused. The trace finds no control register on them,
+because the valid bits and ``advance`` reach the port but are not reached from
+the data pins. The check traces the placed or routed database by itself. It
+fails on any such register that is not FIRM or LOCKED, is missing from the
+placement table or has moved from its recorded site, or stands outside these
+limits:
+
+* A data register lies within 0.6 um of its pin's height and in the half of
+  the 18 um channel next to its macro. The pins are 0.288 um apart on 0.27 um
+  rows, so now and then two share a row and one register takes the next.
+* A column register lies within 9 um of its line, half the column pitch of
+  about 18 um, or in the shared row beside ``u_fill1``.
+* A column register lies within 2 um of its pin's height, because the four
+  flops of a bit may move up to six rows when their row is full. Where its
+  loads reach several bits, it may stand anywhere between the lowest and the
+  highest, because timing repair remaps the logic behind it and so moves the
+  median.
 
 Pins
 ~~~~
@@ -772,30 +977,36 @@ Pins
    * - north
      - ``m_axi_`` (315), ``tc_`` (66)
      - 381
-     - 0.59 um
+     - 0.54 um
    * - east
      - ``rs_`` in ``rs_data`` bit order
      - 546
-     - 0.26 um
+     - 0.192 um (pitch)
    * - west
      - ``ahb_`` (82), clocks and resets (4), scan (26)
      - 112
-     - 1.26 um
+     - 1.17 um
    * - south
      - none
      - 0
      -
 
-The east pins stand on M4 at one fixed pitch of M4 tracks, centred on the
-edge. ``rs_data`` runs in ascending bit order from ``rs_data[0]`` at the south
+The length per pin is the edge less 2 um at each corner, and on the north
+edge less the 5.104 um kept free at the corridor, over the number of pins.
+The east pins stand on M4 at one fixed pitch of four M4 tracks (0.192 um),
+centred on the edge, from y 15.468 um. ``rs_data`` runs in ascending bit order from ``rs_data[0]`` at the south
 end, and ``rs_valid`` and then ``rs_ready`` sit above ``rs_data[543]`` at the
 north end. The bit-slice columns take their heights from these pins.
 
 The north edge carries every ``m_axi_`` and ``tc_`` port, on M5, and the west
 edge the ``ahb_``, clock, reset and scan ports, on M4. The floorplan script
-fixes only the edge of these ports. The pin placer chooses their order within
-the edge from the logic behind them, so the order can change with the netlist,
-and the LEF gives the positions.
+fixes only the edge of these ports, and keeps the north pins out of x 79.042 to
+84.146 um, the span of the sensor corridor and half a micron on each side,
+so that the top's wires turn into the corridor clear of the pins' own
+spacing. The pin placer chooses their order within the edge from the logic
+behind them, so the order can change with the netlist. The hand-off pin order
+file and the LEF give the positions of the release, and a later netlist that
+moves a north or west pin is a change of the interface to the top.
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -907,8 +1118,13 @@ paths, rather than adding thousands of delay cells.
 
 SLVT cells are used only where the slow corner needs them. Their share must
 stay at or below 25% of cells by the project's own count, and LVT is free.
-The standard cell count is about 50,000 at ``NUM_MAD`` = 10. Measured cell
-counts, slack and utilization are recorded in runs/.
+The block has about 40,000 placed cells at ``NUM_MAD`` = 10. The plan's
+50,000 was an estimate made before synthesis. The first synthesis gave 33,051
+cells (run 01_trial_synthesis), because the multiply-add products are narrow
+(24 or 32 bits by 8) and most of the block is registers (9,078). Taps and
+repair buffers brought the first placement to 39,663 cells (run
+02_first_placement). Measured cell counts, slack and utilization are recorded
+in runs/.
 
 IR drop
 ~~~~~~~

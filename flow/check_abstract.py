@@ -116,6 +116,27 @@ for layer, box in obstructions:
     if layer in ("M1", "M2", "M3", "M4") and box[0] < centre_x + half and box[2] > centre_x - half \
             and box[1] < centre_y + half and box[3] > centre_y - half:
         failures.append(f"abstract: {layer} obstruction {box} over the keep-out")
+
+# CORRIDOR OPEN ON M1 TO M4
+# The frozen corridor runs from the top of the keep-out to the north edge. Neither an M1 to M4
+# obstruction nor a pin of the block may stand in it.
+die = (215.568, 135.54)
+corridor = (79.542, 88.02, 83.646, 135.54)
+if size != die:
+    failures.append(f"abstract: size {width} x {height} um, not the frozen {die[0]} x {die[1]} um")
+
+
+def in_corridor(box):
+    return box[0] < corridor[2] and box[2] > corridor[0] and box[1] < corridor[3] and box[3] > corridor[1]
+
+
+for layer, box in obstructions:
+    if layer in ("M1", "M2", "M3", "M4") and in_corridor(box):
+        failures.append(f"abstract: {layer} obstruction {box} in the corridor")
+for name, pin in sorted(lef_pins.items()):
+    for layer, box in pin["shapes"]:
+        if in_corridor(box):
+            failures.append(f"abstract: pin {name} on {layer} in the corridor")
 print(f"abstract: {len(obstructions)} obstruction shapes, size {width} x {height} um")
 
 for failure in failures[:20]:

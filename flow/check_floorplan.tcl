@@ -1,11 +1,18 @@
 # TARGETS
+# The outline, keep-out and corridor are frozen; boxes are x0 y0 x1 y1 in um. The utilization
+# may rise from 53 % by what the flow adds to the netlist, but not fall below it.
+set die_box {0 0 215.568 135.540}
+set core_box {1.080 1.080 214.488 134.460}
+set keepout_box {73.062 61.020 99.792 88.020}
+set corridor_box {79.542 88.020 83.646 135.540}
 set utilization_target 53.0
-set utilization_tolerance 3.0
+set utilization_rise 3.0
 set chain_count 12
 set chain_limit 800
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set grid_layers {M8 M9}
 set rail_layers {M1 M2}
+set closed_layers {M1 M2 M3 M4}
 
 # A hand-written DEF under test needs the platform's LEFs.
 if {[info exists ::env(DESIGN_DEF)]} {
@@ -40,92 +47,145 @@ proc um {value} {
   return [format %.3f [expr {$value / double($dbu)}]]
 }
 
+proc to_dbu {box} {
+  global dbu
+  return [lmap value $box {expr {int(round($value * $dbu))}}]
+}
+
 proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
-# KEEP-OUT
-# A square of H/5 centred at 0.4 W and 0.55 H of the core, to within a row.
+proc same_box {box wanted} {
+  return [expr {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $wanted}]
+}
+
+# OUTLINE
+set die [$block getDieArea]
 set core [$block getCoreArea]
-set core_width [$core dx]
-set core_height [$core dy]
+verdict outline [expr {[same_box $die [to_dbu $die_box]] && [same_box $core [to_dbu $core_box]]}] \
+  "die [um [$die dx]] x [um [$die dy]] um, core [um [$core dx]] x [um [$core dy]] um from [um [$core xMin]] [um [$core yMin]]"
+
+# The frozen keep-out must hold the exact square of H/5 at 0.4 W and 0.55 H of the core.
+set core_width [expr {[lindex $core_box 2] - [lindex $core_box 0]}]
+set core_height [expr {[lindex $core_box 3] - [lindex $core_box 1]}]
 set side [expr {$core_height / 5.0}]
-set centre_x [expr {[$core xMin] + 0.4 * $core_width}]
-set centre_y [expr {[$core yMin] + 0.55 * $core_height}]
-set slack [expr {0.27 * $dbu}]
-set keepout ""
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$blockage isSoft]} {
-    continue
-  }
-  if {abs([$box dx] - $side) <= $slack && abs([$box dy] - $side) <= $slack
-      && abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x) <= $slack
-      && abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y) <= $slack} {
-    set keepout $box
-  }
-}
-verdict keepout_blockage [expr {$keepout ne ""}] \
-  "hard blockage of side [um $side] at [um $centre_x] [um $centre_y]"
+set exact_x0 [expr {[lindex $core_box 0] + 0.4 * $core_width - $side / 2}]
+set exact_y0 [expr {[lindex $core_box 1] + 0.55 * $core_height - $side / 2}]
+set exact [list $exact_x0 $exact_y0 [expr {$exact_x0 + $side}] [expr {$exact_y0 + $side}]]
+lassign $keepout_box frozen_x0 frozen_y0 frozen_x1 frozen_y1
+verdict keepout_square [expr {$frozen_x0 <= $exact_x0 && $frozen_y0 <= $exact_y0 &&
+  $frozen_x1 >= [lindex $exact 2] && $frozen_y1 >= [lindex $exact 3]}] \
+  "holds the exact square [lmap value $exact {format %.3f $value}]"
 
-# Without its blockage the square itself is searched.
-if {$keepout ne ""} {
-  set x0 [$keepout xMin]
-  set y0 [$keepout yMin]
-  set x1 [$keepout xMax]
-  set y1 [$keepout yMax]
-} else {
-  set x0 [expr {int($centre_x - $side / 2)}]
-  set y0 [expr {int($centre_y - $side / 2)}]
-  set x1 [expr {int($centre_x + $side / 2)}]
-  set y1 [expr {int($centre_y + $side / 2)}]
-}
-set inside {}
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && [overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
-    lappend inside [$inst getName]
+# KEEP-OUT AND CORRIDOR
+# Both are hard placement blockages with routing blockages on M1 to M4. The corridor's
+# placement blockage ends at the core edge and its routing blockages at the die edge.
+set keepout [to_dbu $keepout_box]
+set corridor [to_dbu $corridor_box]
+set corridor_cells [lreplace $corridor 3 3 [lindex [to_dbu $core_box] 3]]
+foreach {name wanted} [list keepout $keepout corridor $corridor_cells] {
+  set found 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [same_box [$blockage getBBox] $wanted]} {
+      set found 1
+    }
   }
+  verdict ${name}_blockage $found "hard placement blockage at [lmap value $wanted {um $value}]"
 }
-verdict keepout_instances [expr {$inside eq ""}] "[llength $inside] inside [lrange $inside 0 2]"
 
-set rows {}
-foreach row [$block getRows] {
-  if {[overlaps [$row getBBox] $x0 $y0 $x1 $y1]} {
-    lappend rows [$row getName]
+foreach {name box} [list keepout $keepout corridor $corridor] {
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set cover [$obstruction getBBox]
+    if {[$cover xMin] <= [lindex $box 0] && [$cover yMin] <= [lindex $box 1]
+        && [$cover xMax] >= [lindex $box 2] && [$cover yMax] >= [lindex $box 3]} {
+      lappend covered [[$cover getTechLayer] getName]
+    }
   }
+  set missing [lmap layer $closed_layers {expr {$layer in $covered ? [continue] : $layer}}]
+  verdict ${name}_routing [expr {$missing eq ""}] "routing blockages missing on: $missing"
 }
-verdict keepout_rows [expr {$rows eq ""}] "[llength $rows] rows cross it [lrange $rows 0 2]"
 
-set shapes 0
+foreach {name box} [list keepout $keepout corridor $corridor] {
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [$inst getBBox] {*}$box]} {
+      lappend inside [$inst getName]
+    }
+  }
+  verdict ${name}_instances [expr {$inside eq ""}] "[llength $inside] inside [lrange $inside 0 2]"
+
+  set rows {}
+  foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] {*}$box]} {
+      lappend rows [$row getName]
+    }
+  }
+  verdict ${name}_rows [expr {$rows eq ""}] "[llength $rows] rows cross it [lrange $rows 0 2]"
+}
+
+# Supply wires, signal wires and vias of the block on M1 to M4; a via counts by its lower
+# layer. Supply vias name their block via with getBlockVia, wire shapes with getVia.
+proc on_closed_layer {shape block_via} {
+  global closed_layers
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape $block_via]
+    }
+    set layer [$via getBottomLayer]
+  } else {
+    set layer [$shape getTechLayer]
+  }
+  return [expr {[$layer getName] in $closed_layers}]
+}
+
+set shapes(keepout) {}
+set shapes(corridor) {}
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
-        set via [$wire getTechVia]
-        if {$via eq "NULL"} {
-          set via [$wire getBlockVia]
+      foreach name {keepout corridor} {
+        if {[overlaps $wire {*}[set $name]] && [on_closed_layer $wire getBlockVia]} {
+          lappend shapes($name) [$net getName]
         }
-        set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set names [list [[$wire getTechLayer] getName]]
       }
-      if {[llength [lsearch -all -inline -regexp $names {^M[1-4]$}]] > 0 && [overlaps $wire $x0 $y0 $x1 $y1]} {
-        incr shapes
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    foreach name {keepout corridor} {
+      if {[overlaps $shape {*}[set $name]] && [on_closed_layer $shape getVia]} {
+        lappend shapes($name) [$net getName]
       }
     }
   }
 }
-verdict keepout_supply_shapes [expr {$shapes == 0}] "$shapes supply shapes or vias on M1-M4 inside"
+foreach name {keepout corridor} {
+  verdict ${name}_shapes [expr {$shapes($name) eq ""}] \
+    "[llength $shapes($name)] wires or vias on M1-M4 inside [lrange [lsort -unique $shapes($name)] 0 2]"
+}
 
-set covered {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
-    lappend covered [[$box getTechLayer] getName]
+# No pin of the block may stand in the corridor on any layer, so that the top can enter it from
+# the north edge.
+set pins {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[overlaps $box {*}$corridor]} {
+        lappend pins "[$term getName] on [[$box getTechLayer] getName]"
+      }
+    }
   }
 }
-set missing [lmap layer {M1 M2 M3 M4} {expr {$layer in $covered ? [continue] : $layer}}]
-verdict keepout_routing [expr {$missing eq ""}] "routing blockages missing on: $missing"
+verdict corridor_pins [expr {$pins eq ""}] "[llength $pins] pins inside [lrange $pins 0 2]"
 
 # UTILIZATION
 set cell_area 0.0
@@ -145,10 +205,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set keepout_area [expr {$keepout eq "" ? 0.0 : double([$keepout dx]) * [$keepout dy]}]
-set utilization [expr {100 * ($cell_area + $macro_area) / (double($core_width) * $core_height - $keepout_area)}]
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.2f %% against %.1f +- %.1f" $utilization $utilization_target $utilization_tolerance]
+# Over the core less the keep-out and the core part of the corridor, as frozen
+proc box_area {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {double($x1 - $x0) * ($y1 - $y0)}]
+}
+set free_area [expr {[box_area [to_dbu $core_box]] - [box_area $keepout] - [box_area $corridor_cells]}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $free_area}]
+set utilization_max [expr {$utilization_target + $utilization_rise}]
+verdict utilization [expr {$utilization >= $utilization_target && $utilization <= $utilization_max}] \
+  [format "%.2f %% against %.1f to %.1f" $utilization $utilization_target $utilization_max]
 
 # THRESHOLD VOLTAGES
 # SLVT cells are capped by the GPU's standby leakage budget.
@@ -156,13 +222,9 @@ set slvt_share [expr {$cells == 0 ? 100.0 : 100.0 * $slvt_cells / $cells}]
 verdict slvt_share [expr {$cells > 0 && $slvt_share <= 25.0}] \
   [format "%d of %d cells, %.2f %% against 25 %%" $slvt_cells $cells $slvt_share]
 
-set aspect [expr {double($core_width) / $core_height}]
-verdict aspect [expr {abs($aspect - 1.6) <= 0.01}] [format "width over height %.3f" $aspect]
-
 # PINS
 # North: m_axi_ and tc_. East: rs_, rs_data in bit order from the south. West: AHB, clocks,
 # resets and scan. Nothing on the south edge. Pins on the edges run on the layer across it.
-set die [$block getDieArea]
 set wrong {}
 set rs_order {}
 foreach term [$block getBTerms] {
@@ -409,9 +471,11 @@ foreach file $::env(SETTINGS_FILES) {
       lappend bad_settings "[file tail $file]: signals on $low-$high"
     }
   }
-  foreach {match layer} [regexp -all -inline {add_pdn_stripe[^\n]*-layer\s+(M[0-9])} $text] {
+  foreach {match layer} [regexp -all -inline {add_pdn_stripe[^\n]*-layer\s+(M[0-9])[^\n]*} $text] {
     if {$layer ni [concat $rail_layers $grid_layers]} {
       lappend bad_settings "[file tail $file]: supply straps on $layer"
+    } elseif {$layer in $closed_layers && ![string match *-followpins* $match]} {
+      lappend bad_settings "[file tail $file]: straps on $layer across the keep-out and corridor"
     }
   }
 }

@@ -45,43 +45,42 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Utilization is (cells + macros) / (core - keep-out) and the keep-out is (H/5)^2, so the
-# free core is (aspect - 1/25) H^2. Taps depend on the outline, hence the few rounds.
-set utilization 0.53
-set aspect 1.6
+# Frozen at the size that the first synthesis gave at 53 % utilization and 1.6:1. The margin is
+# a whole number of rows and sites, so the platform's tracks stay in step.
+set core_width 213.408
+set core_height 133.380
+set margin 1.08
 set site_name asap7sc7p5t
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
-set tap_distance 20.0
 set site [$tap_master getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set tap_area [expr {[microns [$tap_master getWidth]] * $row_height}]
-
-set tap_total 0.0
-for {set round 0} {$round < 4} {incr round} {
-  set needed [expr {($cell_area + $scan_growth + $tap_total + $macro_area) / $utilization}]
-  set core_height [expr {sqrt($needed / ($aspect - 0.04))}]
-  set rows [expr {int(round($core_height / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
-  set sites [expr {int(round($aspect * $core_height / $site_width))}]
-  set core_width [expr {$sites * $site_width}]
-  set tap_total [expr {$rows * ($core_width / (2 * $tap_distance) + 1) * $tap_area}]
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+  error "frozen core $core_width x $core_height um is off the row and site grid"
 }
 
-# The margin is a whole number of rows and sites, so the platform's tracks stay in step.
-set margin 1.08
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# Taps are estimated for the report at one per 40 um of every full row.
+set tap_distance 20.0
+set tap_area [expr {[microns [$tap_master getWidth]] * $row_height}]
+set tap_total [expr {$rows * ($core_width / (2 * $tap_distance) + 1) * $tap_area}]
+
 # KEEP-OUT
-set keepout_rows [expr {int(round($rows / 5.0))}]
-set keepout_side [expr {$keepout_rows * $row_height}]
-set keepout_x0 [expr {$margin + round((0.4 * $core_width - $keepout_side / 2) / $site_width) * $site_width}]
-set keepout_y0 [expr {$margin + round((0.55 * $core_height - $keepout_side / 2) / $row_height) * $row_height}]
-set keepout_x1 [expr {$keepout_x0 + $keepout_side}]
-set keepout_y1 [expr {$keepout_y0 + $keepout_side}]
+# The square is rounded outward to the site and row grid, so that it holds the exact one.
+set keepout_side [expr {$core_height / 5.0}]
+set keepout_exact [list [expr {$margin + 0.4 * $core_width - $keepout_side / 2}] [expr {$margin + 0.55 * $core_height - $keepout_side / 2}] \
+  [expr {$margin + 0.4 * $core_width + $keepout_side / 2}] [expr {$margin + 0.55 * $core_height + $keepout_side / 2}]]
+lassign $keepout_exact exact_x0 exact_y0 exact_x1 exact_y1
+set keepout_x0 [expr {$margin + floor(($exact_x0 - $margin) / $site_width + 1e-6) * $site_width}]
+set keepout_y0 [expr {$margin + floor(($exact_y0 - $margin) / $row_height + 1e-6) * $row_height}]
+set keepout_x1 [expr {$margin + ceil(($exact_x1 - $margin) / $site_width - 1e-6) * $site_width}]
+set keepout_y1 [expr {$margin + ceil(($exact_y1 - $margin) / $row_height - 1e-6) * $row_height}]
 set keepout_box [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 
 create_blockage -region $keepout_box
@@ -168,18 +167,16 @@ set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
 set macro_y [expr {$core_y0 + $edge_clearance}]
 
+# The core is too low for a fill SRAM above each pair (the stack needs 136.8 um), so u_fill0
+# stands below the keep-out between the pairs and u_fill1 at the south-west corner of the
+# datapath region.
 if {$core_height >= $stack_height} {
-  set arrangement stacked
-  set west_x [expr {$keepout_x0 - $keepout_clearance - $pair_width}]
-  set east_x [expr {$keepout_x1 + $keepout_clearance}]
-} else {
-  # Too low for a fill SRAM above each pair: u_fill0 goes below the keep-out between the
-  # pairs and u_fill1 to the south-west corner of the datapath region.
-  set arrangement split
-  set fill0_x [expr {($keepout_x0 + $keepout_x1) / 2 - $fill_width / 2}]
-  set west_x [expr {$fill0_x - $keepout_clearance - $pair_width}]
-  set east_x [expr {$fill0_x + $fill_width + $keepout_clearance}]
+  error "the frozen core of $core_height um would take the stacked arrangement"
 }
+set arrangement split
+set fill0_x [expr {($keepout_x0 + $keepout_x1) / 2 - $fill_width / 2}]
+set west_x [expr {$fill0_x - $keepout_clearance - $pair_width}]
+set east_x [expr {$fill0_x + $fill_width + $keepout_clearance}]
 if {$west_x < $core_x0 + $edge_clearance} {
   error "west data pair does not fit: its west edge would be at $west_x"
 }
@@ -189,15 +186,11 @@ place_on_grid data1 [expr {$west_x + $data_width + $channel}] $macro_y R0 1
 place_on_grid data2 $east_x $macro_y MY 1
 place_on_grid data3 [expr {$east_x + $data_width + $channel}] $macro_y R0 1
 
-# Fill SRAMs keep their read pins low and toward the channel of the quarters they hold.
-set fill_y [expr {$data_y + $data_height + $junction}]
-if {$arrangement eq "stacked"} {
-  place_on_grid fill0 $west_x $fill_y MY 1
-  place_on_grid fill1 [expr {$east_x + $pair_width - $fill_width}] $fill_y R0 1
-} else {
-  place_on_grid fill0 $fill0_x $macro_y R0 1
-  place_on_grid fill1 [expr {$east_x + $pair_width + $keepout_clearance}] $macro_y MY 1
-}
+# Fill SRAMs
+# Macro pins face the west edge in R0. u_fill0 faces the pinless side of u_data1 across the
+# 2 um slot, and its wires leave on M5 to M7 over that macro toward the quarters' channel.
+place_on_grid fill0 $fill0_x $macro_y R0 1
+place_on_grid fill1 [expr {$east_x + $pair_width + $keepout_clearance}] $macro_y MY 1
 
 # Tag SRAMs form a 2x2 block by the keep-out, columns facing each other across a channel
 # for the compare logic. The columns sit under M9 strap pairs, which are phased to the data
@@ -210,55 +203,86 @@ set tag_vertical_gap 2.0
 set first_pair [expr {ceil(($keepout_x0 + $tag_width / 2 - $west_channel_centre) / $strap_pitch)}]
 set tag_west_x [expr {$west_channel_centre + $first_pair * $strap_pitch - $tag_width / 2}]
 set tag_east_x [expr {$tag_west_x + 2 * $strap_pitch}]
-if {$arrangement eq "stacked"} {
-  set upper_y [place_on_grid tag0 $tag_west_x [expr {$keepout_y0 - $keepout_clearance - $tag_height}] MY -1]
-  place_on_grid tag2 $tag_east_x $upper_y R0 -1
-  set lower_y [place_on_grid tag1 $tag_west_x [expr {$upper_y - $tag_vertical_gap - $tag_height}] MY -1]
-  place_on_grid tag3 $tag_east_x $lower_y R0 -1
-} else {
-  set lower_y [place_on_grid tag1 $tag_west_x [expr {$keepout_y1 + $keepout_clearance}] MY 1]
-  place_on_grid tag3 $tag_east_x $lower_y R0 1
-  set upper_y [place_on_grid tag0 $tag_west_x [expr {$lower_y + $tag_height + $tag_vertical_gap}] MY 1]
-  place_on_grid tag2 $tag_east_x $upper_y R0 1
+set lower_y [place_on_grid tag1 $tag_west_x [expr {$keepout_y1 + $keepout_clearance}] MY 1]
+place_on_grid tag3 $tag_east_x $lower_y R0 1
+set upper_y [place_on_grid tag0 $tag_west_x [expr {$lower_y + $tag_height + $tag_vertical_gap}] MY 1]
+place_on_grid tag2 $tag_east_x $upper_y R0 1
+
+# SENSOR CORRIDOR
+# The top reaches the sensor and monitor with its own M1 to M4 through a corridor from the
+# keep-out to the north edge, closed like the keep-out to cells and to the block's M1 to M4.
+# It runs along the pinless west side of the west tag column, so it splits neither the compare
+# logic nor a row into pieces too short for a tap. The width is 76 sites, or 114 M3 tracks.
+set corridor_x0 79.542
+set corridor_x1 83.646
+set corridor_width [expr {$corridor_x1 - $corridor_x0}]
+set die_y1 [expr {$core_y1 + $margin}]
+set corridor_box [list $corridor_x0 $keepout_y1 $corridor_x1 $die_y1]
+if {$corridor_x0 < $keepout_x0 || $corridor_x1 > $keepout_x1} {
+  error "corridor from $corridor_x0 to $corridor_x1 um leaves the keep-out's span"
+}
+foreach name [array names sram] {
+  set box [$sram($name) getBBox]
+  if {[microns [$box xMin]] < $corridor_x1 && [microns [$box xMax]] > $corridor_x0 && [microns [$box yMax]] > $keepout_y1} {
+    error "u_$name stands in the corridor"
+  }
+}
+
+# The placement blockage ends at the core edge, so that the utilization counts only the core
+# part of the corridor; the routing blockages reach the die edge.
+create_blockage -region [list $corridor_x0 $keepout_y1 $corridor_x1 $core_y1]
+foreach layer_name {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    {*}[lmap value $corridor_box {expr {int(round($value * $dbu))}}]
 }
 
 # ROWS
-# Rows are cut at the keep-out first, then around the macros; pieces under 14 um would get
-# no tap and are dropped. The vertical halo clears the 2.4 um junction between data and fill
-# SRAMs, which is what the track grid leaves of the 2 um asked for.
+# Rows are cut at the keep-out and the corridor first, then around the macros; pieces under
+# 14 um would get no tap and are dropped. The vertical halo clears the 2.4 um junction between
+# data and fill SRAMs, which is what the track grid leaves of the 2 um asked for.
 set row_halo_x 0.54
 set row_halo_y 1.25
 set row_min_width 14.0
-# The rows that only touch the keep-out go too, because their rails on its edge would reach
-# 9 nm into it.
-set keepout_dbu [lmap value $keepout_box {expr {int(round($value * $dbu))}}]
-lassign $keepout_dbu cut_x0 cut_y0 cut_x1 cut_y1
 set row_step [expr {int(round($row_height * $dbu))}]
-set cut_y0 [expr {$cut_y0 - $row_step}]
-set cut_y1 [expr {$cut_y1 + $row_step}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $cut_y1 || [$box yMax] <= $cut_y0} {
-    continue
-  }
-  set row_name [$row getName]
-  set row_site [$row getSite]
-  set row_orient [$row getOrient]
-  set row_x0 [$box xMin]
-  set row_x1 [$box xMax]
-  set row_y [$box yMin]
-  set step [$row_site getWidth]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($cut_x0 - $row_x0) / $step}]
-  set east_start [expr {$row_x0 + (($cut_x1 - $row_x0 + $step - 1) / $step) * $step}]
-  set east_sites [expr {($row_x1 - $east_start) / $step}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${row_name}_west $row_site $row_x0 $row_y $row_orient HORIZONTAL $west_sites $step
-  }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${row_name}_east $row_site $east_start $row_y $row_orient HORIZONTAL $east_sites $step
+
+# Splits each row that overlaps the box (dbu) into the pieces west and east of it
+proc split_rows {x0 y0 x1 y1} {
+  global block
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+      continue
+    }
+    set row_name [$row getName]
+    set row_site [$row getSite]
+    set row_orient [$row getOrient]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set row_y [$box yMin]
+    set step [$row_site getWidth]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $row_x0) / $step}]
+    set east_start [expr {$row_x0 + (($x1 - $row_x0 + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_x1 - $east_start) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${row_name}_west $row_site $row_x0 $row_y $row_orient HORIZONTAL $west_sites $step
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${row_name}_east $row_site $east_start $row_y $row_orient HORIZONTAL $east_sites $step
+    }
   }
 }
+
+# The rows that only touch the keep-out go too, because their rails on its edge would reach
+# 9 nm into it.
+lassign [lmap value $keepout_box {expr {int(round($value * $dbu))}}] cut_x0 cut_y0 cut_x1 cut_y1
+split_rows $cut_x0 [expr {$cut_y0 - $row_step}] $cut_x1 [expr {$cut_y1 + $row_step}]
+# Rows stop four sites short of the corridor's sides. Cells that abut its routing blockages
+# leave the router no room for the spacing and end-of-line rules on M2 and M4.
+set corridor_clearance 0.216
+lassign $corridor_box cut_x0 cut_y0 cut_x1 cut_y1
+split_rows {*}[lmap value [list [expr {$cut_x0 - $corridor_clearance}] $cut_y0 [expr {$cut_x1 + $corridor_clearance}] $cut_y1] \
+  {expr {int(round($value * $dbu))}}]
 cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width $row_min_width
 
 foreach row [$block getRows] {
@@ -304,7 +328,12 @@ foreach term [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $north_ports -region top:*
 set_io_pin_constraint -pin_names $west_ports -region left:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# No north pin stands in the corridor's span or within half a micron of it, where the top's own
+# wires enter.
+set pin_exclusion [format "top:%.3f-%.3f" [expr {$corridor_x0 - 0.5}] [expr {$corridor_x1 + 0.5}]]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
+  -exclude $pin_exclusion
 
 # REPORT
 set report [open $::env(REPORTS_DIR)/floorplan.txt w]
@@ -313,8 +342,22 @@ puts $report [format "cell area %.1f um2, scan growth %.1f um2, taps %.1f um2, m
   $cell_area $scan_growth $tap_total $macro_area]
 puts $report [format "core %.3f x %.3f um, %d rows of %d sites, die %.3f x %.3f um" \
   $core_width $core_height $rows $sites [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
-puts $report [format "keep-out %.3f %.3f %.3f %.3f, side %.3f um" {*}$keepout_box $keepout_side]
-puts $report [format "utilization %.2f %%" [expr {100 * ($cell_area + $scan_growth + $tap_total + $macro_area) / ($core_width * $core_height - $keepout_side * $keepout_side)}]]
+set keepout_area [expr {($keepout_x1 - $keepout_x0) * ($keepout_y1 - $keepout_y0)}]
+puts $report [format "keep-out %.3f %.3f %.3f %.3f, %.1f um2, holds the exact square %.3f %.3f %.3f %.3f" \
+  {*}$keepout_box $keepout_area {*}$keepout_exact]
+set corridor_area [expr {$corridor_width * ($core_y1 - $keepout_y1)}]
+puts $report [format "corridor %.3f %.3f %.3f %.3f, width %.3f um, %.1f um2 in the core" \
+  {*}$corridor_box $corridor_width $corridor_area]
+set free_area [expr {$core_width * $core_height - $keepout_area - $corridor_area}]
+puts $report [format "utilization %.2f %% of the core less keep-out and corridor" \
+  [expr {100 * ($cell_area + $scan_growth + $tap_total + $macro_area) / $free_area}]]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+puts $report [format "standard cells %.2f %% of the %.1f um2 of rows" \
+  [expr {100 * ($cell_area + $scan_growth + $tap_total) / $row_area}] $row_area]
 puts $report [format "east pin pitch %.3f um from %.3f um" $pin_pitch $pin_y0]
 puts $report [format "M9 strap pair pitch %.3f um, first over %.3f um" $strap_pitch $west_channel_centre]
 foreach name [lsort [array names sram]] {

@@ -41,7 +41,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 15
+
+# Rebuffering by the timing repair can leave a weak driver on a long net, so the design rules
+# are repaired once more, last.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 route_globally -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 
