@@ -5,7 +5,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SOURCE_SDC := constraints/pfu_func.sdc
 STA ?= sta -no_splash -exit
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,pfu.gds pfu.lef pfu.sdc pfu.v pfu.spef pfu_ss.lib pfu_ff.lib pfu_pins.csv)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,pfu.gds pfu.lef pfu_func.sdc pfu_shift.sdc pfu.v pfu.spef pfu_ss.lib \
+  pfu_ff.lib pfu_pins.csv)
 
 .PHONY: handoff handoff-bad
 
@@ -21,10 +22,16 @@ $(HANDOFF_DIR)/pfu.v: $(PD_DIR)/8_final.v
 $(HANDOFF_DIR)/pfu.lef: $(PD_DIR)/8_final.odb flow/handoff.tcl flow/corners.tcl $(HANDOFF_SOURCE_SDC)
 	@mkdir -p $(HANDOFF_WORK)
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DESIGN_DB=$< SDC_FILE=$(HANDOFF_SOURCE_SDC) \
-	  LEF_FILE=$@ HANDOFF_SDC=$(HANDOFF_DIR)/pfu.sdc \
+	  LEF_FILE=$@ HANDOFF_SDC=$(HANDOFF_DIR)/pfu_func.sdc \
 	  $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/handoff.log; exit 1; }
 
-$(HANDOFF_DIR)/pfu.sdc: $(HANDOFF_DIR)/pfu.lef ;
+$(HANDOFF_DIR)/pfu_func.sdc: $(HANDOFF_DIR)/pfu.lef ;
+
+# The scan shift session writes its constraints and nothing else.
+$(HANDOFF_DIR)/pfu_shift.sdc: $(PD_DIR)/8_final.odb flow/handoff.tcl flow/corners.tcl constraints/pfu_shift.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DESIGN_DB=$< SDC_FILE=constraints/pfu_shift.sdc HANDOFF_SDC=$@ \
+	  $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_shift.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/handoff_shift.log; exit 1; }
 
 $(HANDOFF_DIR)/pfu_pins.csv: $(PD_DIR)/8_final.odb flow/pin_order.tcl
 	@mkdir -p $(HANDOFF_WORK)
@@ -54,17 +61,62 @@ $(HANDOFF_DIR)/pfu.spef: $(HANDOFF_DIR)/pfu_ss.lib
 HANDOFF_CHECK_LIBERTY = SS_LIB=$(1) FF_LIB=$(2) PIN_FILE=$(HANDOFF_DIR)/pfu_pins.csv WORK_DIR=$(3) \
   $(STA) flow/check_liberty.tcl > $(3)/liberty.log 2>&1
 
-handoff: $(HANDOFF_VIEWS)
+# One command per view; $(1) is the view under test
+KIT_LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+HANDOFF_CHECK_GDS = DESIGN_NAME=pfu GDS_FILE=$(1) LEF_FILE=$(HANDOFF_DIR)/pfu.lef LAYER_MAP_FILE=$(KIT_LAYER_MAP) \
+  TECHNOLOGY_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt BLACK_BOXES='fakeram' $(STREAM_TOOL) flow/check_gds.py
+HANDOFF_CHECK_NETLIST = python3 flow/check_netlist.py rtl/pfu.sv $(1) $(STREAM_LEFS)
+HANDOFF_CHECK_SPEF = python3 flow/check_spef.py $(1) $(HANDOFF_DIR)/pfu.v pfu
+HANDOFF_CHECK_SDC = MODE=$(2) CORNER=$(3) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(HANDOFF_DIR)/pfu.v SDC_FILE=$(1) \
+  $(STA) flow/check_sdc.tcl
+HANDOFF_CHECK_PINS = python3 flow/check_pin_order.py $(HANDOFF_DIR)/pfu.lef $(1)
+HANDOFF_CHECK_ARCS = STEP=model SS_LIB=$(HANDOFF_DIR)/pfu_ss.lib FF_LIB=$(1) WORK_DIR=$(HANDOFF_WORK) \
+  TABLE_FILES="$(HANDOFF_ARC_TABLES)" REPORT_FILE=$(2) $(STA) flow/check_model_arcs.tcl
+
+# $(1) check, $(2) its log: prints the summary, or the failures and carries on
+HANDOFF_RUN = { $(1) > $(2) 2>&1 && grep -E '^[a-z][a-z ]*[a-z0-9]:|check passed$$' $(2); } || \
+  { failed="$$failed $(notdir $(basename $(2)))"; grep -E '^(FAIL|ERROR|Error)' $(2) || tail -n 5 $(2); };
+
+# $(1) check, $(2) its log, $(3) messages that the bad view must raise, dots for spaces
+HANDOFF_EXPECT_FAIL = if $(1) > $(2) 2>&1; then echo "passed a bad view: $(2)"; exit 1; fi; \
+  for message in $(3); do grep -E "$$message" $(2) || { echo "not reported: $$message"; exit 1; }; done
+
+# MODEL ARCS AGAINST THE BLOCK
+# The block is timed from the hand-off netlist with the SPEF that each view was written
+# with, under the functional constraints less the port budgets and drivers.
+HANDOFF_ARC_TABLES := $(HANDOFF_WORK)/arcs_block_ss.tsv $(HANDOFF_WORK)/arcs_block_ff.tsv
+HANDOFF_ARC_SPEF_ss := $(HANDOFF_DIR)/pfu.spef
+HANDOFF_ARC_SPEF_ff := $(HANDOFF_WORK)/pfu_ff.spef
+
+$(HANDOFF_WORK)/arcs.sdc: $(HANDOFF_DIR)/pfu_func.sdc
+	sed -E '/^(set_driving_cell|set_input_delay|set_output_delay) /d' $< > $@
+
+$(HANDOFF_WORK)/arcs_block_%.tsv: $(HANDOFF_DIR)/pfu.v $(HANDOFF_DIR)/pfu_%.lib $(HANDOFF_DIR)/pfu.spef \
+  $(HANDOFF_WORK)/arcs.sdc flow/check_model_arcs.tcl
+	STEP=block CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(HANDOFF_DIR)/pfu.v SPEF_FILE=$(HANDOFF_ARC_SPEF_$*) \
+	  SDC_FILE=$(HANDOFF_WORK)/arcs.sdc TABLE_FILE=$@ $(STA) flow/check_model_arcs.tcl > $(HANDOFF_WORK)/arcs_block_$*.log 2>&1 || \
+	  { grep -E 'FAIL|Error' $(HANDOFF_WORK)/arcs_block_$*.log || tail -n 5 $(HANDOFF_WORK)/arcs_block_$*.log; exit 1; }
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_ARC_TABLES)
 	python3 flow/check_abstract.py rtl/pfu.sv $(HANDOFF_DIR)/pfu.lef $(HANDOFF_DIR)/pfu.v $(HANDOFF_DIR)/pfu_pins.csv
 	$(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/pfu_ss.lib,$(HANDOFF_DIR)/pfu_ff.lib,$(HANDOFF_WORK)) || \
 	  { grep -m 20 -E 'FAIL|Error' $(HANDOFF_WORK)/liberty.log; exit 1; }
 	cat $(HANDOFF_WORK)/liberty.log
-	ls -l $(HANDOFF_VIEWS)
+	@failed=""; \
+	$(call HANDOFF_RUN,$(call HANDOFF_CHECK_GDS,$(HANDOFF_DIR)/pfu.gds),$(HANDOFF_WORK)/gds.log) \
+	$(call HANDOFF_RUN,$(call HANDOFF_CHECK_NETLIST,$(HANDOFF_DIR)/pfu.v),$(HANDOFF_WORK)/netlist.log) \
+	$(call HANDOFF_RUN,$(call HANDOFF_CHECK_SPEF,$(HANDOFF_DIR)/pfu.spef),$(HANDOFF_WORK)/spef.log) \
+	$(foreach mode,func shift,$(foreach corner,ss ff,$(call HANDOFF_RUN,$(call HANDOFF_CHECK_SDC,$(HANDOFF_DIR)/pfu_$(mode).sdc,$(mode),$(corner)),$(HANDOFF_WORK)/sdc_$(mode)_$(corner).log))) \
+	$(call HANDOFF_RUN,$(call HANDOFF_CHECK_PINS,$(HANDOFF_DIR)/pfu_pins.csv),$(HANDOFF_WORK)/pin_order.log) \
+	$(call HANDOFF_RUN,$(call HANDOFF_CHECK_ARCS,$(HANDOFF_DIR)/pfu_ff.lib,$(HANDOFF_DIR)/pfu_model_arcs.txt),$(HANDOFF_WORK)/model_arcs.log) \
+	cat $(HANDOFF_DIR)/pfu_model_arcs.txt; \
+	ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pfu_model_arcs.txt; \
+	test -z "$$failed" || { echo "hand-off checks failed:$$failed"; exit 1; }
 
-# Both checks must fail on the bad views made by the edits under tests/cases.
+# Every check must fail on the bad views made by the edits under tests/cases.
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/bad
 
-handoff-bad: $(HANDOFF_VIEWS)
+handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_ARC_TABLES)
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	sed -f tests/cases/liberty_slow_as_fast.sed $(HANDOFF_DIR)/pfu_ss.lib > $(HANDOFF_BAD_DIR)/pfu_ff.lib
 	@if $(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/pfu_ss.lib,$(HANDOFF_BAD_DIR)/pfu_ff.lib,$(HANDOFF_BAD_DIR)); then \
@@ -75,6 +127,27 @@ handoff-bad: $(HANDOFF_VIEWS)
 	@if python3 flow/check_abstract.py rtl/pfu.sv $(HANDOFF_BAD_DIR)/pfu.lef $(HANDOFF_DIR)/pfu.v \
 	  $(HANDOFF_DIR)/pfu_pins.csv > $(HANDOFF_BAD_DIR)/abstract.log 2>&1; then \
 	  echo "the abstract check passed a bad abstract"; exit 1; fi
-	grep -E 'FAIL abstract: .*(missing|keep-out)' $(HANDOFF_BAD_DIR)/abstract.log
-	@test "$$(grep -cE 'FAIL abstract: .*(missing|keep-out)' $(HANDOFF_BAD_DIR)/abstract.log)" -eq 2 || \
-	  { echo "expected the missing pin and the closed keep-out"; exit 1; }
+	grep -E 'FAIL abstract: .*(missing|keep-out|corridor)' $(HANDOFF_BAD_DIR)/abstract.log
+	@test "$$(grep -cE 'FAIL abstract: .*(missing|keep-out|corridor)' $(HANDOFF_BAD_DIR)/abstract.log)" -eq 3 || \
+	  { echo "expected the missing pin, the closed keep-out and the closed corridor"; exit 1; }
+	GDS_FILE=$(HANDOFF_DIR)/pfu.gds BAD_GDS_FILE=$(HANDOFF_BAD_DIR)/pfu.gds $(STREAM_TOOL) tests/cases/gds_bad.py
+	@$(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_GDS,$(HANDOFF_BAD_DIR)/pfu.gds),$(HANDOFF_BAD_DIR)/gds.log,\
+	  'bounding.box' 'pfu_missing_cell.has.no.layout' 'layer.255/0')
+	sed -f tests/cases/netlist_bad.sed $(HANDOFF_DIR)/pfu.v > $(HANDOFF_BAD_DIR)/pfu.v
+	@$(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_NETLIST,$(HANDOFF_BAD_DIR)/pfu.v),$(HANDOFF_BAD_DIR)/netlist.log,\
+	  'ports.missing' 'BUFx2_ASAP7_75t_Q' 'unconnected.inputs')
+	sed -f tests/cases/spef_bad.sed $(HANDOFF_DIR)/pfu.spef > $(HANDOFF_BAD_DIR)/pfu.spef
+	@$(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_SPEF,$(HANDOFF_BAD_DIR)/pfu.spef),$(HANDOFF_BAD_DIR)/spef.log,\
+	  'FAIL.spef:.design' 'median.net.capacitance' 'connected.nets.of.the.netlist.missing' 'without.capacitance')
+	sed -f tests/cases/sdc_bad.sed $(HANDOFF_DIR)/pfu_func.sdc > $(HANDOFF_BAD_DIR)/pfu_func.sdc
+	@$(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_SDC,$(HANDOFF_BAD_DIR)/pfu_func.sdc,func,ss),$(HANDOFF_BAD_DIR)/sdc_func.log,\
+	  'cfg_acknowledge_q.*not.found' 'FAIL.sdc.*clocks' 'scan_mode.is.held' 'unconstrained.endpoints')
+	sed -f tests/cases/sdc_bad.sed $(HANDOFF_DIR)/pfu_shift.sdc > $(HANDOFF_BAD_DIR)/pfu_shift.sdc
+	@$(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_SDC,$(HANDOFF_BAD_DIR)/pfu_shift.sdc,shift,ss),$(HANDOFF_BAD_DIR)/sdc_shift.log,\
+	  'cfg_acknowledge_q.*not.found' 'FAIL.sdc.*clocks' 'scan_mode.is.held' 'unconstrained.endpoints')
+	sed -f tests/cases/pin_order_bad.sed $(HANDOFF_DIR)/pfu_pins.csv > $(HANDOFF_BAD_DIR)/pfu_pins.csv
+	@$(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_PINS,$(HANDOFF_BAD_DIR)/pfu_pins.csv),$(HANDOFF_BAD_DIR)/pin_order.log,\
+	  'pins.missing' 'east.edge.departs')
+	@$(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_ARCS,$(HANDOFF_BAD_DIR)/pfu_ff.lib,$(HANDOFF_BAD_DIR)/pfu_model_arcs.txt),\
+	  $(HANDOFF_BAD_DIR)/model_arcs.log,'rs_data.0..output.latest.at.ff')
+	@! grep -E 'FAIL model arcs: .* at ss ' $(HANDOFF_BAD_DIR)/model_arcs.log

@@ -5,27 +5,46 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# CONSTRAINTS FOR THE TOP
+# The port budgets are written with the reference pins that the mean clock arrival chose in
+# this layout, so the file needs neither sign-off's helper nor the clock tree to be read.
+# The driving cell loses its library name, which is that of the slow corner, so that the file
+# reads at either corner.
+write_sdc $::env(HANDOFF_SDC)
+set file [open $::env(HANDOFF_SDC)]
+set constraints [read $file]
+close $file
+regsub -all {(set_driving_cell) -library \S+} $constraints {\1} constraints
+set file [open $::env(HANDOFF_SDC) w]
+puts -nonewline $file $constraints
+close $file
+
+# The scan shift session writes its constraints only.
+if {![info exists ::env(LEF_FILE)]} {
+  exit
+}
+
 # ABSTRACT
-# The keep-out's own obstructions on M1 to M4 are dropped in this session only, so that the
-# abstract leaves the square open to the top, which places and wires the sensor and monitor
-# there. Shapes are merged, not spread over whole layers, for the same reason.
+# The obstructions on M1 to M4 over the keep-out and over the corridor from it to the north
+# edge are dropped in this session only, so that the abstract leaves both open to the top,
+# which places the sensor and monitor in the keep-out and wires them through the corridor.
+# Shapes are merged, not spread over whole layers, for the same reason.
 set block [ord::get_db_block]
+set die [$block getDieArea]
 set keepout [[lindex [$block getBlockages] 0] getBBox]
 set dropped 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMin] == [$keepout xMin] && [$box yMin] == [$keepout yMin] &&
-      [$box xMax] == [$keepout xMax] && [$box yMax] == [$keepout yMax]} {
+  set over_keepout [expr {[$box xMin] == [$keepout xMin] && [$box yMin] == [$keepout yMin] &&
+    [$box xMax] == [$keepout xMax] && [$box yMax] == [$keepout yMax]}]
+  set over_corridor [expr {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax] &&
+    [$box yMin] == [$keepout yMax] && [$box yMax] == [$die yMax]}]
+  if {$over_keepout || $over_corridor} {
     odb::dbObstruction_destroy $obstruction
     incr dropped
   }
 }
-if {$dropped != 4} {
-  error "expected the keep-out's obstructions on M1 to M4, found $dropped"
+if {$dropped != 8} {
+  error "expected the obstructions of the keep-out and the corridor on M1 to M4, found $dropped"
 }
 write_abstract_lef $::env(LEF_FILE)
-
-# CONSTRAINTS FOR THE TOP
-# The port budgets are written with the reference pins that the mean clock arrival chose in
-# this layout, so the file needs neither sign-off's helper nor the clock tree to be read.
-write_sdc $::env(HANDOFF_SDC)

@@ -22,6 +22,10 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
 options.lefdef_config.read_lef_with_def = False
 
+# The platform's layer setup also streams placement blockages, and the keep-out's would land on
+# a layer that the kit does not have.
+options.lefdef_config.produce_placement_blockages = False
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
