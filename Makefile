@@ -10,7 +10,7 @@ SIM_MODELS := sim/pfu_ram_model.sv sim/fakeram7_64x21.sv sim/fakeram_256x128.sv 
 all: place
 
 help:
-	@echo "make bench | synth | floorplan | place | cts | route | final | handoff | equiv | early | ci | model | signoff"
+	@echo "make bench | synth | floorplan | place | cts | route | final | handoff | equiv | early | ci | model | signoff | release"
 
 # DOCUMENTS
 # Every document must parse without a warning.
@@ -43,7 +43,7 @@ docs:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pfu.toml
 
-.PHONY: ci lock function-checks early signoff
+.PHONY: ci lock function-checks early signoff release
 lock:
 	$(SIGNOFF) lock
 
@@ -73,14 +73,24 @@ ci:
 	@echo "ci: all stages passed"
 
 # FULL SIGN-OFF
-# Rebuilds the block to GDS, runs the project's own checks on the routed design, then the
-# sign-off command on everything.
+# Rebuilds the block to GDS and its hand-off views, runs the project's own checks on the routed
+# design with their bad inputs, then the sign-off command on everything. `make release` is the
+# same run under the release bars, and writes its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) final
 	$(MAKE) check-floorplan CHECK_DB=$(PD_DIR)/8_final.odb
+	$(MAKE) check-floorplan-bad
+	$(MAKE) check-bitslice-bad
 	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
 	$(MAKE) scan-sim SCAN_NETLIST=$(PD_DIR)/8_final.v SCAN_DIR=$(BUILD)/scan_sim_final
+	$(MAKE) scan-sim-bad
 	$(MAKE) bench-nummad5
 	$(MAKE) handoff
 	$(MAKE) handoff-bad
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pfu -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pfu -j $(THREADS) $(SIGNOFF_FLAGS)
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"

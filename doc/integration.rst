@@ -11,25 +11,23 @@ hardened with, and the top instantiates them with no parameter override.
 Clocks
 ------
 
-Each instance takes ``clk`` (1.0 GHz) and ``hclk`` (400 MHz). The two are
-asynchronous, and the block makes the crossings itself, so the top needs no
-phase relation between them. The ``hclk`` period must stay above about 0.6
-``clk`` periods (it is 2.5 at the nominal frequencies), because the settle
-delay of the configuration crossing after a fabric reset relies on it. Every
-port is timed against the clock named for it in doc/interface.rst, as it
-arrives at the block's clock pin. No port of the block is on a divided clock.
-If the top derives ``hclk`` by division, it brings that divided clock itself to
-the ``hclk`` pin, so that the AHB ports are timed against the clock that
-launches and captures them.
+Each instance takes ``clk`` (1.0 GHz) and ``hclk`` (400 MHz). In ``func`` the
+two are asynchronous, and the block makes the crossings itself, so the top
+needs no phase relation between them. The ``hclk`` period must stay above
+about 0.6 ``clk`` periods (it is 2.5 at the nominal frequencies), because the
+settle delay of the configuration crossing after a fabric reset relies on it.
+Every port is timed against the clock named for it in doc/interface.rst. No
+port of the block is on a divided clock. If the top derives ``hclk`` by
+division, it brings that divided clock itself to the ``hclk`` pin, so that the
+AHB ports are timed against the clock that launches and captures them.
 
-The top drives and receives the ports within the input and output delays of
-the specification's port budget table. The block's timing views hold its side
-of those budgets.
+In ``shift`` both clocks run at 100 MHz and must arrive in phase, because the
+constraints time the paths between them as synchronous (see Scan).
 
-In ``shift`` both clocks run at 100 MHz. The top connects ``scan_in[11:0]`` and
-``scan_out[11:0]`` to the GPU's chains and holds ``scan_mode`` high, ``hresetn``
-high and ``scan_en`` as the tester drives it. In ``func`` ``scan_en`` and
-``scan_mode`` are tied low.
+The block's ``clk`` tree adds about 240 ps at SS from the clock pin to the
+registers (run 06). The port times of the timing views include that latency,
+so the top balances its own tree against the views, not against the clock
+pins.
 
 
 Resets
@@ -37,20 +35,134 @@ Resets
 
 The GPU's reset controller asserts ``rst_n`` and ``hresetn`` asynchronously and
 releases each on an edge of its own clock. Either may be asserted alone, and
-the specification states what each does.
+the specification states what each does. The neighbours of each instance must
+reset as follows.
 
-* ``rst_n`` is the ARESETn of the block's AXI interface. The interconnect port
-  facing the block must reset with it, so that no read is outstanding and no
-  beat for an earlier read arrives after a core reset.
-* The tiling engine's logic facing ``tc_`` and the rasterizer's logic facing
-  ``rs_`` must also reset with ``rst_n``. The block clears ``tc_ready`` and
-  ``rs_valid`` asynchronously when ``rst_n`` falls, which a running neighbour
-  would see between its clock edges.
-* ``hresetn`` is taken synchronously inside the block, so ``hclk`` must run
-  while it is low. The AHB interconnect resets with it and issues no transfer
-  meanwhile.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
 
-The four instances may share resets or have one each.
+   * - neighbour
+     - resets with
+     - because
+   * - AXI interconnect port facing ``m_axi_``
+     - ``rst_n``
+     - ``rst_n`` is the ARESETn of the block's AXI interface, so that no read
+       is outstanding and no beat of an earlier read arrives after a core
+       reset
+   * - tiling engine logic facing ``tc_``
+     - ``rst_n``
+     - the block clears ``tc_ready`` asynchronously when ``rst_n`` falls,
+       which a running neighbour would see between its clock edges
+   * - rasterizer logic facing ``rs_``
+     - ``rst_n``
+     - the same holds for ``rs_valid``
+   * - AHB interconnect
+     - ``hresetn``
+     - it must issue no transfer while ``hresetn`` is low
+
+``hresetn`` is taken synchronously inside the block, so ``hclk`` must run
+while it is low. The four instances may share resets or have one each. In
+``shift`` the top holds ``hresetn`` high and ``rst_n`` has no effect.
+
+
+Port budgets
+------------
+
+The top must drive every input and take every output within the budgets
+below, which the hand-off SDCs carry. Each delay counts from the clock edge at
+the block's registers, not at its clock pin, because every budget names a
+reference register that the layout chose at the mean clock arrival. The
+earliest delay is 0 ps on every port. The block meets hold for an input that
+changes right at that clock edge, and its outputs change no earlier than the
+edge, so the top's hold at the boundary rests on the skew between its own
+registers and the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 31 31
+
+   * - ports
+     - clock
+     - latest input delay
+     - latest output delay
+   * - ``m_axi_``
+     - ``clk``
+     - 550 ps
+     - 500 ps
+   * - ``tc_``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``rs_``
+     - ``clk``
+     - 400 ps
+     - 350 ps
+   * - ``ahb_``
+     - ``hclk``
+     - 1,100 ps
+     - 1,100 ps
+   * - ``scan_in[11:1]``, ``scan_out``
+     - ``clk``
+     - 200 ps, 2,000 ps in ``shift``
+     - 200 ps, 2,000 ps in ``shift``
+   * - ``scan_in[0]``
+     - ``hclk``
+     - 500 ps, 2,000 ps in ``shift``
+     -
+   * - ``rst_n``
+     -
+     - at most 1,000 ps to the core reset synchronizer, no hold check
+     -
+   * - ``hresetn``
+     -
+     - at most 1,400 ps to the AHB registers, no hold check
+     -
+
+
+Scan
+----
+
+Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``, 756 flops each
+in the present layout. The top connects each pair to one chain of the GPU.
+Chain 0 starts with the fabric domain's flops and enters the core domain
+through a lockup latch, which is why ``scan_in[0]`` is timed against ``hclk``.
+The shift simulation of the routed netlist passes with ``hclk`` in phase and
+3 ns either side of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - pin
+     - ``func``
+     - ``shift``
+   * - ``clk``, ``hclk``
+     - 1.0 GHz and 400 MHz, asynchronous
+     - 100 MHz each, in phase
+   * - ``scan_mode``
+     - tied low
+     - high, which holds the core reset synchronizer released
+   * - ``scan_en``
+     - tied low
+     - driven by the tester. High opens every clock gate and holds the SRAM
+       chip enables off
+   * - ``hresetn``
+     - from the reset controller
+     - high, because the fabric registers take it directly
+   * - ``rst_n``
+     - from the reset controller
+     - no effect
+
+``pfu_shift.sdc`` holds ``scan_en`` and ``scan_mode`` at 1. OpenSTA then passes
+no rising edge through the ASAP7 clock gate, whose falling arc has a
+condition that becomes constant, so in an OpenSTA run of ``shift`` the
+registers behind the eight clock gates are unclocked. In the present layout
+the reference register of the ``clk`` budgets is one of them, so those budgets
+lose their clock too.
+Sign-off times the gates correctly. A top that times ``shift`` in OpenSTA must
+take the gates' ``SE`` pins off the scan enable net in that session, as the
+SDC check does, or its shift timing is incomplete.
 
 
 Pins and abstract
@@ -74,33 +186,86 @@ Pins and abstract
    * - south
      - none
 
-The rasterizer's pins should follow the same bit order so that the 546 wires
-run straight. The north and west orders can change with each netlist, so the
-top takes the exact pin positions from the LEF or the pin order of the release
-it uses.
+The four instances take the same views, so each has the same 1,039 signal
+pins in the same places. The rasterizer's pins should follow the same bit
+order so that the 546 wires run straight. The north and west orders can
+change with each netlist, so the top takes the exact pin positions from the
+LEF or from ``pfu_pins.csv`` of the release it uses.
 
 The block contains the keep-out for the SoC's thermal sensor and process
-monitor, a square of one fifth of the block's height centred 40% from its west
-edge and 55% from its south edge. It holds no cell of the block and no block
-wiring on M1 to M4. The block uses M5 to M9 over it, signals on M5 to M7 and
+monitor, a square of one fifth of the core's height centred 40% from the
+core's west edge and 55% from its south edge, rounded outward to the rows and
+sites. The core sits 1.08 um inside the die on every side, so the keep-out is
+placed by the core, not by the die's outline. It holds no cell of the block
+and no block wiring on M1 to M4. The block uses M5 to M9 over it, signals on M5 to M7 and
 its grid on M8 and M9.
 
-The top must therefore reach the sensor and monitor with its own M1 to M4
-wiring, entering the square at its edge. The block reserves no M1 to M4
-channel from its boundary to the square, so that wiring has no path yet. This
-is an open integration point between the block and the top.
+The top reaches the sensor and monitor with its own M1 to M4 wiring through a
+corridor from the top edge of the keep-out to the block's north edge. The
+corridor holds no cell of the block and no block wiring on M1 to M4, and no
+pin of the block stands in its span on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - keep-out
+     - x 73.062 to 99.792 um, y 61.020 to 88.020 um
+   * - corridor
+     - x 79.542 to 83.646 um, from y 88.020 um to the north edge at
+       135.540 um
+   * - width
+     - 4.104 um, 114 M3 tracks
+   * - wiring it is sized for
+     - 32 signals on M3 at minimum width on every other track, and one
+       supply pair of two 0.378 um M3 stripes per net
+   * - supply resistance along the corridor
+     - about 41 ohm per net
+   * - north pins
+     - none from x 79.042 to 84.146 um
+
+Coordinates are in the block's abstract, from its lower-left corner. The top
+runs its wires along the corridor on M3 and uses M2 and M4 only to turn into
+it at the north edge and into the keep-out. The width leaves three M3 tracks
+on each side as clearance to the block's shapes at the corridor's edges. More
+signals, or a supply current above about 0.25 mA (10 mV along the corridor),
+need a wider corridor in the block's floorplan. M5 to M9 over the corridor
+belong to the block, whose signals cross it on M6 and whose grid crosses it on
+M8 and M9.
+
+The signal count, the supply pair and the current are assumptions. The
+requirements give no pin list or current for the sensor and monitor, so the
+top must confirm them against the sensor's own data before it relies on the
+corridor. The corridor's mouth is on the north edge, so the sensor's wiring
+enters from the area north of the block at x 79.5 to 83.6 um.
+
+Every instance has its own keep-out and corridor. Which instance holds the
+sensor and monitor is the top's choice, and the keep-outs of the others stay
+empty. A mirrored instance carries its keep-out, corridor and mouth with it,
+so MX puts the mouth on the south edge and MY moves it to x 131.9 to 136.0 um.
+The block's abstract leaves both open on M1 to M4, so the top's own wires run
+inside the block's boundary there: the top checks DRC against the block's
+GDS, and extracts its corridor wires together with the block's layout, since
+the block's M5 to M7 over them couple into neither side's parasitics
+otherwise. The block's placement grid starts at its origin (rows of 0.27 um,
+sites of 0.054 um), and the top keeps its M1 to M4 tracks in step with the
+block's by placing the instance on that grid.
 
 
 Power
 -----
 
-The block's grid is on M8 and M9, and its supply pins are its M9 straps. The
-static IR drop is budgeted at 3% of the supply on each rail inside the block,
-measured from those straps. The drops of the levels add, so the top's
-grid, from its supply to the block's straps, must keep within the GPU's total
-budget less the block's 3%. The block's analysis includes its ten macros at the
-powers the specification lists. Its measured power and drop for the workload
-run are recorded in runs/.
+The block's grid is on M8 and M9, and its supply pins ``VDD`` and ``VSS`` are
+its M9 straps. The specification's static IR limit of 3 % of the supply per
+rail covers the block and the top's grid together, because their drops add.
+The block's own drop, taken with the block fed over every M9 pin shape of
+each rail, is 1.23 % on the worst rail (run 07, estimate). That leaves the top
+1.77 % per rail, 12.4 mV at the 0.7 V of the typical corner, from its supply
+down to the block's straps. The top must land its grid on every strap of both
+rails, as the block's analysis assumed. Each instance draws about 60 mW at the
+workload (run 07, estimate), so the four take about 0.24 W.
 
 
 Hand-off views
@@ -121,7 +286,8 @@ first.
        it, because the kit has no layout for them.
    * - ``pfu.lef``
      - abstract with the signal pins, the M9 supply pins ``VDD`` and ``VSS``
-       and merged obstructions. The sensor keep-out is open on M1 to M4.
+       and merged obstructions. The sensor keep-out and its corridor are
+       open on M1 to M4.
    * - ``pfu_ss.lib``
      - timing view at SS (0.63 V, 100 C), for setup
    * - ``pfu_ff.lib``
@@ -132,11 +298,16 @@ first.
    * - ``pfu.spef``
      - extracted parasitics of the block for flat timing, valid at both
        corners
-   * - ``pfu.sdc``
-     - the functional constraints, as written by the layout session
+   * - ``pfu_func.sdc``
+     - functional constraints for the top: clocks, port budgets, case
+       settings, derates and the bounds on the crossings and resets
+   * - ``pfu_shift.sdc``
+     - the same for scan shift
    * - ``pfu_pins.csv``
      - the pin order: pin, edge, layer and the centre of its shape in um,
        clockwise from the north edge and in ascending coordinate along each
+   * - ``pfu_model_arcs.txt``
+     - port times of the timing views against the block (see below)
 
 Each timing view is written in a layout session of its own, with only that
 corner's cell libraries loaded and the parasitics extracted in that session.
@@ -146,17 +317,22 @@ functional SDC without its ``set_driving_cell`` line, because the model
 would otherwise count the port driver into every arc. The top times the
 ports with its own drivers. The port times include the block's clock
 latency, so the top's clock tree is balanced against the latency in the
-views.
+views. The views hold the block's 5 % OCV in their setup and hold times but
+not in their clock-to-output delays, so the top applies its own 5 % OCV to
+the views' delay arcs as it does to its cells.
 
 The platform has one set of RC rules, so one SPEF serves both corners. It is
 the extraction of the slow session. The fast session extracts again for its
 own view. The two have the same total capacitance on every net and differ
 only in how a few hundred coupling and ground values are split.
 
-``pfu.sdc`` has the port budgets written against the reference register that
-the mean clock arrival chose in this layout, so it needs neither sign-off's
-helper nor a clock tree to be read. It covers the functional mode only, and
-the scan shift constraints stay in ``constraints/pfu_shift.sdc``.
+The SDCs are written by ``write_sdc`` in a layout session that has read the
+constraints of constraints/ with the clock tree built. Sign-off's helper has
+by then resolved each port budget into an input or output delay with its
+reference register, so neither file sources anything and each reads in STA
+with only ``pfu.v`` and the cell libraries. The driving cell is written
+without the slow library's name, so that the libraries of either corner read
+the files.
 
 The Liberty views hold the block's side of the port budgets and do not
 include paths inside the block, so the GPU's flat timing run reads the netlist
@@ -169,16 +345,211 @@ The target checks the views before it ends:
 * every row of the pin order lies on its pin in the abstract, the edges are
   those of the pin table, and the east edge runs from ``rs_data[0]`` to
   ``rs_valid`` and ``rs_ready``
-* no M1 to M4 obstruction of the abstract lies over the keep-out
+* no M1 to M4 obstruction of the abstract lies over the keep-out or the
+  corridor, no pin stands in the corridor, and the abstract has the frozen
+  size
 * both Liberty views read in OpenSTA with the nominal conditions of their
   corner, the same ports and the same arcs, and every clock-to-output time,
   earliest and latest, is shorter at FF than at SS
+* the GDS has the single top cell ``pfu``, its bounding box is the abstract's
+  SIZE from 0, 0, no cell but the three SRAM black boxes lacks layout, every
+  layer is in the kit's layer map or numbered by the stream map, and each of
+  M1 to M9 is drawn
+* the netlist's ports are those of ``rtl/pfu.sv``, every master is a cell of
+  the kit or one of the three SRAMs, every input pin is connected, and every
+  net with a load has exactly one driver
+* the SPEF reads through, names the design ``pfu``, has SPEF units and a
+  median net capacitance between 0.1 and 20 fF, holds every netlist net with
+  two or more pins and gives every net a capacitance
+* each SDC reads in OpenSTA with ``pfu.v`` and the libraries of one corner,
+  at SS and at FF, without a warning (an object that matches nothing warns),
+  sources nothing, has its mode's clocks, case settings and one sample budget
+  per interface, gives every input a delay or a ``set_max_delay``, and leaves
+  no endpoint unconstrained
+* the pin order has one row for each signal pin of the abstract, each on its
+  pin and on the edge that its shape touches, the edges clockwise from the
+  north in ascending coordinate, and the east edge from ``rs_data[0]`` to
+  ``rs_data[543]``, ``rs_valid`` and ``rs_ready``
+* each timing view gives the block's port times within the tolerance below
 
-Setup and hold times at the inputs are only listed, because each is the
-difference of a data path and the clock latency, and both shrink at FF.
-``make handoff-bad`` shows that the checks fail on the edits under
-tests/cases: a fast view that carries the slow delays, and an abstract with a
-pin missing and M3 closed over the keep-out.
+Setup and hold times at the inputs are only listed by the Liberty check,
+because each is the difference of a data path and the clock latency, and both
+shrink at FF. ``make handoff-bad`` shows that every check fails on an edit
+under tests/cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - bad input
+   * - Liberty
+     - ``liberty_slow_as_fast.sed``, a fast view that carries the slow delays
+   * - abstract
+     - ``abstract_bad.sed``, an abstract with a pin missing, M3 closed over the
+       keep-out and M4 closed across the corridor
+   * - GDS
+     - ``gds_bad.py``, a placed cell without layout and a box on layer 255/0
+       outside the outline
+   * - netlist
+     - ``netlist_bad.sed``, ``rs_ready`` dropped, a master that the kit lacks
+       and a disconnected input
+   * - SPEF
+     - ``spef_bad.sed``, the design renamed, the capacitance unit changed to
+       fF with the values left in pF, one net dropped and one without its
+       total
+   * - SDC, both modes
+     - ``sdc_bad.sed``, a crossing register that the netlist lacks, no output
+       delay on ``rs_valid``, ``scan_mode`` inverted and ``hclk`` at 3,000 ps
+   * - pin order
+     - ``pin_order_bad.sed``, ``rs_data[1]`` ahead of ``rs_data[0]`` and
+       ``m_axi_rlast`` left out
+   * - timing views against the block
+     - the fast view of the Liberty case, which the check finds up to 180 ps
+       off at FF
+
+Timing views against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check times a few ports twice at each corner. The block is timed from
+``pfu.v`` with the SPEF that the view was written with and with
+``pfu_func.sdc`` less its budgets and drivers. The view is timed in a harness
+with the top's 5 % OCV. Both take 0 ps input slew, 5 fF on each output and no
+uncertainty. An input gives its setup and hold time and an output its latest
+and earliest clock-to-output, all from the clock at its pin.
+
+The view is written from the block's own timing graph, so a figure can differ
+only by the interpolation of the view's tables and by the merging of every
+path behind a port into one arc. A view figure may be at most 1 ps
+optimistic (a port faster than in the block), because optimism would hide a
+fault at the top. It may be up to 10 ps pessimistic, which costs the top
+margin and nothing else. The present layout gives, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 19 22 12 12 13 13
+
+   * - corner
+     - port
+     - figures
+     - block, latest
+     - view, latest
+     - block, earliest
+     - view, earliest
+   * - SS
+     - ``m_axi_rdata[0]``
+     - setup, hold
+     - 17.3
+     - 17.3
+     - 112.5
+     - 113.3
+   * - SS
+     - ``m_axi_rvalid``
+     - setup, hold
+     - 129.5
+     - 129.8
+     - 139.8
+     - 146.3
+   * - SS
+     - ``tc_data[0]``
+     - setup, hold
+     - -0.6
+     - -0.6
+     - 108.4
+     - 109.0
+   * - SS
+     - ``rs_data[0]``
+     - clock-to-output
+     - 413.1
+     - 413.2
+     - 346.7
+     - 346.7
+   * - SS
+     - ``rs_data[543]``
+     - clock-to-output
+     - 416.4
+     - 416.6
+     - 350.3
+     - 350.2
+   * - SS
+     - ``rs_valid``
+     - clock-to-output
+     - 481.8
+     - 482.3
+     - 406.6
+     - 406.5
+   * - SS
+     - ``ahb_hrdata[0]``
+     - clock-to-output
+     - 264.1
+     - 264.3
+     - 224.3
+     - 224.3
+   * - FF
+     - ``m_axi_rdata[0]``
+     - setup, hold
+     - -21.6
+     - -21.6
+     - 92.0
+     - 92.3
+   * - FF
+     - ``m_axi_rvalid``
+     - setup, hold
+     - 44.5
+     - 44.6
+     - 92.1
+     - 94.8
+   * - FF
+     - ``tc_data[0]``
+     - setup, hold
+     - -31.1
+     - -31.1
+     - 93.1
+     - 93.4
+   * - FF
+     - ``rs_data[0]``
+     - clock-to-output
+     - 230.0
+     - 230.1
+     - 196.9
+     - 197.0
+   * - FF
+     - ``rs_data[543]``
+     - clock-to-output
+     - 231.5
+     - 231.6
+     - 198.2
+     - 198.3
+   * - FF
+     - ``rs_valid``
+     - clock-to-output
+     - 261.6
+     - 261.9
+     - 224.1
+     - 224.0
+   * - FF
+     - ``ahb_hrdata[0]``
+     - clock-to-output
+     - 135.0
+     - 135.2
+     - 115.8
+     - 115.8
+
+The largest pessimism is the hold time of ``m_axi_rvalid``, whose many loads
+the view merges into one arc. No compared path passes through an SRAM, so none
+of these figures is an estimate. The check marks any that does.
+
+
+Estimates
+---------
+
+Every SRAM view is typical only, and sign-off derates the macros by 10 % at
+every corner. The figures that rest on them are estimates:
+
+* the timing of the paths into and out of the ten macros inside the block
+* the block's power at the workload and its IR drop, which take the
+  specification's assumed macro powers, and so the 1.77 % of drop left to the
+  top
 
 
 Software rule for pass changes

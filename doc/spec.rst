@@ -1314,4 +1314,6 @@ Coverage joins the CI checks from the freeze on. A later change to the RTL
 needs a reason from a report, a review or a failing test, named in its commit.
 
 The outline at freeze is a core of 213.408 x 133.380 um in a die of
-215.568 x 135.540 um (1.6 to 1), which the limits should take up.
+215.568 x 135.540 um (1.6 to 1 on the core). The locked limits hold it as a
+goal on the die area of 29,100 to 29,300 um^2, and the floorplan script keeps
+it fixed.
