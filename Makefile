@@ -75,7 +75,8 @@ ci:
 # FULL SIGN-OFF
 # Rebuilds the block to GDS and its hand-off views, runs the project's own checks on the routed
 # design with their bad inputs, then the sign-off command on everything. `make release` is the
-# same run under the release bars, and writes its figures to runs/signoff.csv.
+# same run under the release bars. Both compare the figures with runs/signoff.csv, which a run
+# of its own writes: make signoff SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -93,4 +94,4 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pfu -j $(THREADS) $(SIGNOFF_FLAGS)
 
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -7,16 +7,16 @@ pfu,bench_short_tile_1_setups_per_kcycle,37
 pfu,bench_short_tile_2_setups_per_kcycle,75
 pfu,bench_short_tile_4_setups_per_kcycle,148
 pfu,bench_short_tile_8_setups_per_kcycle,293
-pfu,cell_area_um2,6258.14
+pfu,cell_area_um2,6279.55
 pfu,core_area_um2,28464.4
 pfu,die_area_um2,29218.1
 pfu,excepted_endpoints,1196
 pfu,exceptions,44
-pfu,hold_slack_ns,0.003771
+pfu,hold_slack_ns,0.010285
 pfu,max_delays_ns,4.9
 pfu,period_ns,1
-pfu,power_mw,60.3205
-pfu,setup_slack_ns,0.050438
+pfu,power_mw,60.3152
+pfu,setup_slack_ns,0.023035
 pfu,synth_cells,33041
 pfu,timed_endpoints,39954
-pfu,wire_length_um,417883
+pfu,wire_length_um,432643
