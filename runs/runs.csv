@@ -6,3 +6,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cor
 05_second_route,2026-12-22,35b9926+flow,GDS and sign-off,+2.8 (scan_in path),0,+8.5,0,0,28464,40114,grid stacks of four cut columns; port buffers; scan_en design rules; LVT tree; fails: structure record
 06_first_signoff,2026-12-22,7db5d1f,GDS and sign-off (SIGNOFF PASS),+50.4,0,+3.8 (FF),0,0,28464,40231,make signoff; own checks pass; power 60.3 mW; IR 1.23 %
 07_corridor,2026-12-22,ee409a4,GDS and sign-off (record only fails),+23.0,0,+10.3 (FF),0,0,28464,40454,frozen outline; sensor corridor; 4289 traced bit-slice registers fixed; hold margin 15 ps on global routes; placement estimate +12.4
+08_release,2026-12-22,7228922,GDS and sign-off (SIGNOFF PASS under --release),+23.0,0,+10.3 (FF),0,0,28464,40454,make release from a clean clone; own checks and hand-off view checks pass and fail on their bad inputs; nothing pending

@@ -1,0 +1,117 @@
+Inishbofin-PFU release 1.0
+==========================
+
+Release 1.0 is the triangle parameter fetch unit hardened flat on ASAP7 at
+1.0 GHz with ``NUM_MAD`` = 10, for four instances at the GPU top. The RTL is
+the one frozen at commit a428e45. The layout, the hand-off views and the
+sign-off come from commit 7228922 and its release run 08_release
+(runs/08_release.rst). The commit that records that run and this note adds
+only records and documents to it.
+
+Delivered
+---------
+
+``make handoff`` writes the views into build/handoff and checks each one.
+Sizes are those of run 08_release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - view
+     - bytes
+     - content
+   * - ``pfu.gds``
+     - 86,614,418
+     - final layout, SRAMs as black boxes
+   * - ``pfu.lef``
+     - 1,570,827
+     - abstract, keep-out and sensor corridor open on M1 to M4
+   * - ``pfu_ss.lib``
+     - 2,813,134
+     - timing view at SS (0.63 V, 100 C)
+   * - ``pfu_ff.lib``
+     - 2,812,961
+     - timing view at FF (0.77 V, 0 C)
+   * - ``pfu.v``
+     - 20,036,895
+     - routed netlist with scan chains
+   * - ``pfu.spef``
+     - 63,742,915
+     - parasitics, valid at both corners
+   * - ``pfu_func.sdc``
+     - 459,221
+     - constraints of the functional mode
+   * - ``pfu_shift.sdc``
+     - 459,247
+     - constraints of scan shift
+   * - ``pfu_pins.csv``
+     - 38,910
+     - pin order and positions, 1,039 signal pins
+   * - ``pfu_model_arcs.txt``
+     - 1,858
+     - port arcs of the timing views against the block's own timing
+
+doc/integration.rst tells the top how to use them.
+
+Sign-off
+--------
+
+``make release`` at commit 7228922, from a clean checkout with an empty build
+folder, rebuilt the block, ran the project's own checks and their bad inputs,
+and ended the sign-off command's release run in SIGNOFF PASS with nothing
+pending (runs/08_release.rst, runs/signoff_pass.txt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - run 08_release
+   * - setup slack at SS / TT / FF
+     - +23.0 / +149.1 / +213.3 ps
+   * - hold slack at FF / SS
+     - +10.3 / +35.5 ps
+   * - scan shift setup slack at SS
+     - +788.9 ps
+   * - placed cells, synthesized cells
+     - 40,454, 33,041
+   * - die
+     - 215.568 x 135.540 um, 29,218 um^2
+   * - power at the workload
+     - 60.3 mW (estimate)
+   * - static IR drop of the block, worst rail
+     - 1.23 % (estimate)
+   * - DRC markers judged, router violations, LVS
+     - 0, 0, pass
+
+Known limitations
+-----------------
+
+- The SRAM views are typical only, so every figure that rests on an SRAM is
+  an estimate: read and write timing at the macros, hold at their inputs,
+  38.9 of the 60.3 mW and the IR drop. The port arcs compared in
+  ``pfu_model_arcs.txt`` pass through no SRAM.
+- Tiles shorter than the tile queue covers run below one setup per cycle. At
+  200 cycles of list latency the rate is min(1, 8 N / (L + D + N)) for tiles
+  of N IDs (doc/spec.rst, Throughput and latency). The bench measured 37, 75,
+  148 and 293 setups per 1,000 cycles for tiles of 1, 2, 4 and 8 IDs.
+- The sensor corridor is sized for 32 signals and one supply pair drawing up
+  to about 0.25 mA. These are assumptions, which the top must confirm against
+  the sensor's own data.
+- The north and west pin order follows the netlist. The pin file of this
+  release fixes them for the top, and a later netlist that moves one changes
+  the interface.
+- The timing views carry the 5 % OCV in their setup and hold arcs but not in
+  their clock-to-output arcs, so the top applies its own derate to those. In
+  OpenSTA the ASAP7 clock gates pass no edge in ``shift``, and a top that
+  times shift there disconnects their ``SE`` pins (doc/integration.rst).
+- The IR figure is the block's own share, 1.23 % of the 3 % per rail. The top
+  has 1.77 % for its own grid.
+- Setup has 23 ps to spare at SS, on the carry chain of the second rebase
+  stage. Hold has 10.3 ps at FF inside the block; flat timing at the top may
+  read a few picoseconds less.
+- Two drawn mutants survive (pseudo-LRU reset and a ``cfg_adopted`` term).
+  doc/spec.rst explains why no port can show them.
+- The bench's walker latency is 3 cycles, stricter than the 4 that the
+  specification allows.
