@@ -24,8 +24,8 @@ AHB ports are timed against the clock that launches and captures them.
 In ``shift`` both clocks run at 100 MHz and must arrive in phase, because the
 constraints time the paths between them as synchronous (see Scan).
 
-The block's ``clk`` tree adds about 240 ps at SS from the clock pin to the
-registers (run 06). The port times of the timing views include that latency,
+The block's ``clk`` tree adds about 248 ps at SS from the clock pin to the
+registers (run 08_release). The port times of the timing views include that latency,
 so the top balances its own tree against the views, not against the clock
 pins.
 
@@ -261,11 +261,11 @@ The block's grid is on M8 and M9, and its supply pins ``VDD`` and ``VSS`` are
 its M9 straps. The specification's static IR limit of 3 % of the supply per
 rail covers the block and the top's grid together, because their drops add.
 The block's own drop, taken with the block fed over every M9 pin shape of
-each rail, is 1.23 % on the worst rail (run 07, estimate). That leaves the top
+each rail, is 1.23 % on the worst rail (run 08_release, estimate). That leaves the top
 1.77 % per rail, 12.4 mV at the 0.7 V of the typical corner, from its supply
 down to the block's straps. The top must land its grid on every strap of both
 rails, as the block's analysis assumed. Each instance draws about 60 mW at the
-workload (run 07, estimate), so the four take about 0.24 W.
+workload (run 08_release, estimate), so the four take about 0.24 W.
 
 
 Hand-off views
@@ -423,7 +423,7 @@ only by the interpolation of the view's tables and by the merging of every
 path behind a port into one arc. A view figure may be at most 1 ps
 optimistic (a port faster than in the block), because optimism would hide a
 fault at the top. It may be up to 10 ps pessimistic, which costs the top
-margin and nothing else. The present layout gives, in ps:
+margin and nothing else. Run 08_release gives, in ps:
 
 .. list-table::
    :header-rows: 1
