@@ -91,7 +91,10 @@ environment. To go from a checkout to the hand-off views, run `make handoff`
 (2.5 minutes at `THREADS=4` from an empty build folder) and take the files from build/handoff.
 
 .ci/run installs the Debian packages that the checks use and runs `make ci`.
-The build folder is build/, made afresh by every run.
+make creates build/ and the folders under it. The folder is not part of the
+repository, and a stage in it reruns only when the content of its inputs
+changes, so `make signoff` and `make release` reuse what an earlier run left
+there. From a clean checkout they build everything.
 
 ## Documents
 
