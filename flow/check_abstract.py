@@ -2,8 +2,25 @@ import csv
 import re
 import sys
 
-rtl_file, lef_file, netlist_file, pin_file = sys.argv[1:5]
+rtl_file, lef_file, netlist_file, pin_file, frozen_file = sys.argv[1:6]
 failures = []
+
+# FROZEN BOXES
+# The settings file holds only `set name {numbers}` lines and comments.
+frozen = {}
+with open(frozen_file) as settings:
+    for number, line in enumerate(settings, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        match = re.fullmatch(r"set (\w+) \{([^{}]*)\}", text)
+        try:
+            frozen[match[1]] = [float(value) for value in match[2].split()]
+        except (TypeError, ValueError):
+            sys.exit(f"FAIL {frozen_file} line {number} not understood: {text}")
+for name, count in (("die_box", 4), ("keepout_box", 4), ("corridor_box", 4), ("corridor_pin_clearance", 1)):
+    if len(frozen.get(name, [])) != count:
+        sys.exit(f"FAIL {frozen_file} gives no {name} of {count} numbers")
 
 
 def bits(direction, msb, lsb, name):
@@ -106,37 +123,32 @@ east = [row["pin"] for row in rows if row["edge"] == "east"]
 if east != [f"rs_data[{index}]" for index in range(544)] + ["rs_valid", "rs_ready"]:
     failures.append("pin order: the east edge is not rs_data[0] to rs_data[543], rs_valid, rs_ready from the south")
 
-# KEEP-OUT OPEN ON M1 TO M4
-# The square is one fifth of the height wide, centred 40% from the west and 55% from the south.
-# The layout snaps it to rows and sites, so a micron is left at each side.
+# OUTLINE
 width, height = size
-half = height / 10 - 1.0
-centre_x, centre_y = 0.4 * width, 0.55 * height
+die_x0, die_y0, die_x1, die_y1 = frozen["die_box"]
+if abs(width - (die_x1 - die_x0)) > 5e-4 or abs(height - (die_y1 - die_y0)) > 5e-4:
+    failures.append(f"abstract: size {width} x {height} um, not the frozen {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um")
+
+
+def overlaps(box, zone):
+    return box[0] < zone[2] and box[2] > zone[0] and box[1] < zone[3] and box[3] > zone[1]
+
+
+# KEEP-OUT AND CORRIDOR OPEN ON M1 TO M4
+# Neither may hold an obstruction on M1 to M4, and no pin may stand in the corridor or nearer
+# to its sides than the clearance.
 for layer, box in obstructions:
-    if layer in ("M1", "M2", "M3", "M4") and box[0] < centre_x + half and box[2] > centre_x - half \
-            and box[1] < centre_y + half and box[3] > centre_y - half:
+    if layer in ("M1", "M2", "M3", "M4") and overlaps(box, frozen["keepout_box"]):
         failures.append(f"abstract: {layer} obstruction {box} over the keep-out")
-
-# CORRIDOR OPEN ON M1 TO M4
-# The frozen corridor runs from the top of the keep-out to the north edge. Neither an M1 to M4
-# obstruction nor a pin of the block may stand in it.
-die = (215.568, 135.54)
-corridor = (79.542, 88.02, 83.646, 135.54)
-if size != die:
-    failures.append(f"abstract: size {width} x {height} um, not the frozen {die[0]} x {die[1]} um")
-
-
-def in_corridor(box):
-    return box[0] < corridor[2] and box[2] > corridor[0] and box[1] < corridor[3] and box[3] > corridor[1]
-
-
-for layer, box in obstructions:
-    if layer in ("M1", "M2", "M3", "M4") and in_corridor(box):
+    if layer in ("M1", "M2", "M3", "M4") and overlaps(box, frozen["corridor_box"]):
         failures.append(f"abstract: {layer} obstruction {box} in the corridor")
+corridor_x0, corridor_y0, corridor_x1, corridor_y1 = frozen["corridor_box"]
+clearance = frozen["corridor_pin_clearance"][0]
+pin_zone = (corridor_x0 - clearance, corridor_y0, corridor_x1 + clearance, corridor_y1)
 for name, pin in sorted(lef_pins.items()):
     for layer, box in pin["shapes"]:
-        if in_corridor(box):
-            failures.append(f"abstract: pin {name} on {layer} in the corridor")
+        if overlaps(box, pin_zone):
+            failures.append(f"abstract: pin {name} on {layer} in the corridor or within {clearance} um of it")
 print(f"abstract: {len(obstructions)} obstruction shapes, size {width} x {height} um")
 
 for failure in failures[:20]:

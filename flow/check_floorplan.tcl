@@ -1,10 +1,7 @@
 # TARGETS
-# The outline, keep-out and corridor are frozen; boxes are x0 y0 x1 y1 in um. The utilization
-# may rise from 53 % by what the flow adds to the netlist, but not fall below it.
-set die_box {0 0 215.568 135.540}
-set core_box {1.080 1.080 214.488 134.460}
-set keepout_box {73.062 61.020 99.792 88.020}
-set corridor_box {79.542 88.020 83.646 135.540}
+# The outline, keep-out and corridor are frozen. The utilization may rise from 53 % by what the
+# flow adds to the netlist, but not fall below it.
+source [file join [file dirname [info script]] frozen.tcl]
 set utilization_target 53.0
 set utilization_rise 3.0
 set chain_count 12
@@ -54,6 +51,10 @@ proc to_dbu {box} {
 
 proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+proc shape_um {shape} {
+  return "[lindex $shape 0] [lmap value [lrange $shape 1 end] {um $value}]"
 }
 
 proc same_box {box wanted} {
@@ -173,19 +174,22 @@ foreach name {keepout corridor} {
     "[llength $shapes($name)] wires or vias on M1-M4 inside [lrange [lsort -unique $shapes($name)] 0 2]"
 }
 
-# No pin of the block may stand in the corridor on any layer, so that the top can enter it from
-# the north edge.
+# No pin of the block may stand in the corridor on any layer, or nearer to its sides than the
+# clearance, so that the top can enter it from the north edge.
+lassign $corridor_box corridor_x0 corridor_y0 corridor_x1 corridor_y1
+set pin_zone [to_dbu [list [expr {$corridor_x0 - $corridor_pin_clearance}] $corridor_y0 \
+  [expr {$corridor_x1 + $corridor_pin_clearance}] $corridor_y1]]
 set pins {}
 foreach term [$block getBTerms] {
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] {
-      if {[overlaps $box {*}$corridor]} {
+      if {[overlaps $box {*}$pin_zone]} {
         lappend pins "[$term getName] on [[$box getTechLayer] getName]"
       }
     }
   }
 }
-verdict corridor_pins [expr {$pins eq ""}] "[llength $pins] pins inside [lrange $pins 0 2]"
+verdict corridor_pins [expr {$pins eq ""}] "[llength $pins] pins inside or within $corridor_pin_clearance um [lrange $pins 0 2]"
 
 # UTILIZATION
 set cell_area 0.0
@@ -278,6 +282,74 @@ foreach entry [lsort -integer -index 0 $rs_order] {
 }
 verdict rs_data_order [expr {[llength $rs_order] == 544 && $out_of_order == 0}] \
   "[llength $rs_order] bits, $out_of_order out of order"
+
+# PINS AGAINST THE TABLE
+# Every signal pin must have exactly the layer, shape and status that the committed table gives
+# it. The database holds a fixed pin as FIRM.
+set table_pins {}
+set table_status {}
+set unread {}
+set handle [open $::env(PIN_TABLE)]
+set lines [lsearch -all -inline -not -glob [split [string trim [read $handle]] \n] #*]
+close $handle
+if {[lindex $lines 0] ne "pin,edge,layer,x,y,width,height,status"} {
+  lappend unread "table header [lindex $lines 0]"
+}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line ,]
+  set numbers [lmap value [lrange $fields 3 6] {string is double -strict $value}]
+  if {[llength $fields] != 8 || 0 in $numbers || [lindex $fields 7] ni {FIXED PLACED}} {
+    lappend unread "table line not understood: $line"
+    continue
+  }
+  lassign $fields name edge layer x y width height status
+  if {[dict exists $table_pins $name]} {
+    lappend unread "$name listed twice in the table"
+  }
+  dict set table_pins $name [list $layer {*}[to_dbu [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] \
+    [expr {$x + $width / 2}] [expr {$y + $height / 2}]]]]
+  dict set table_status $name [string map {FIXED FIRM} $status]
+}
+
+set pin_faults $unread
+set built 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$term getName]
+  set pin_shapes {}
+  set states {}
+  foreach pin [$term getBPins] {
+    lappend states [$pin getPlacementStatus]
+    foreach box [$pin getBoxes] {
+      lappend pin_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$pin_shapes ne ""} {
+    incr built
+  }
+  if {![dict exists $table_pins $name]} {
+    lappend pin_faults "$name extra: [llength $pin_shapes] shapes in the layout, not in the table"
+  } elseif {$pin_shapes eq ""} {
+    lappend pin_faults "$name missing: in the table, unplaced in the layout"
+  } elseif {$pin_shapes ne [list [dict get $table_pins $name]]} {
+    lappend pin_faults "$name moved: [lmap shape $pin_shapes {shape_um $shape}] in the layout,\
+      [shape_um [dict get $table_pins $name]] in the table"
+  } elseif {$states ne [list [dict get $table_status $name]]} {
+    lappend pin_faults "$name status: $states in the layout, [dict get $table_status $name] in the table"
+  }
+}
+foreach name [dict keys $table_pins] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend pin_faults "$name missing: in the table, no port of the layout"
+  }
+}
+foreach fault [lrange $pin_faults 0 19] {
+  puts "pin $fault"
+}
+verdict pins [expr {$pin_faults eq ""}] \
+  "[dict size $table_pins] in the table, $built placed, [llength $pin_faults] moved, missing or extra"
 
 # MACROS
 # Upright orientations keep the M4 pins on horizontal tracks; data pairs face each other.

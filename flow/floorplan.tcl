@@ -47,9 +47,18 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # Frozen at the size that the first synthesis gave at 53 % utilization and 1.6:1. The margin is
 # a whole number of rows and sites, so the platform's tracks stay in step.
-set core_width 213.408
-set core_height 133.380
-set margin 1.08
+source [file join [file dirname [info script]] frozen.tcl]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set margin $core_x0
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set die_wanted [list [expr {$core_x0 - $margin}] [expr {$core_y0 - $margin}] [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]]
+foreach frozen $die_box wanted $die_wanted {
+  if {abs($frozen - $wanted) > 1e-6} {
+    error "frozen die $die_box does not leave $margin um around the core on every side"
+  }
+}
+set die_y1 [lindex $die_box 3]
 set site_name asap7sc7p5t
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set site [$tap_master getSite]
@@ -61,9 +70,7 @@ if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width -
   error "frozen core $core_width x $core_height um is off the row and site grid"
 }
 
-initialize_floorplan -site $site_name \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site $site_name -die_area $die_box -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
 
 # Taps are estimated for the report at one per 40 um of every full row.
@@ -72,16 +79,21 @@ set tap_area [expr {[microns [$tap_master getWidth]] * $row_height}]
 set tap_total [expr {$rows * ($core_width / (2 * $tap_distance) + 1) * $tap_area}]
 
 # KEEP-OUT
-# The square is rounded outward to the site and row grid, so that it holds the exact one.
+# The frozen box must be the exact square rounded outward to the site and row grid.
 set keepout_side [expr {$core_height / 5.0}]
 set keepout_exact [list [expr {$margin + 0.4 * $core_width - $keepout_side / 2}] [expr {$margin + 0.55 * $core_height - $keepout_side / 2}] \
   [expr {$margin + 0.4 * $core_width + $keepout_side / 2}] [expr {$margin + 0.55 * $core_height + $keepout_side / 2}]]
 lassign $keepout_exact exact_x0 exact_y0 exact_x1 exact_y1
-set keepout_x0 [expr {$margin + floor(($exact_x0 - $margin) / $site_width + 1e-6) * $site_width}]
-set keepout_y0 [expr {$margin + floor(($exact_y0 - $margin) / $row_height + 1e-6) * $row_height}]
-set keepout_x1 [expr {$margin + ceil(($exact_x1 - $margin) / $site_width - 1e-6) * $site_width}]
-set keepout_y1 [expr {$margin + ceil(($exact_y1 - $margin) / $row_height - 1e-6) * $row_height}]
-set keepout_box [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+set keepout_rounded [list [expr {$margin + floor(($exact_x0 - $margin) / $site_width + 1e-6) * $site_width}] \
+  [expr {$margin + floor(($exact_y0 - $margin) / $row_height + 1e-6) * $row_height}] \
+  [expr {$margin + ceil(($exact_x1 - $margin) / $site_width - 1e-6) * $site_width}] \
+  [expr {$margin + ceil(($exact_y1 - $margin) / $row_height - 1e-6) * $row_height}]]
+foreach frozen $keepout_box wanted $keepout_rounded {
+  if {abs($frozen - $wanted) > 1e-6} {
+    error "frozen keep-out $keepout_box is not the exact square rounded out to the grid: [lmap value $keepout_rounded {format %.3f $value}]"
+  }
+}
+lassign $keepout_box keepout_x0 keepout_y0 keepout_x1 keepout_y1
 
 create_blockage -region $keepout_box
 foreach layer_name {M1 M2 M3 M4} {
@@ -161,10 +173,6 @@ set keepout_clearance 2.0
 set junction 2.0
 set pair_width [expr {2 * $data_width + $channel}]
 set stack_height [expr {2 * $edge_clearance + $data_height + $junction + $fill_height}]
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
 set macro_y [expr {$core_y0 + $edge_clearance}]
 
 # The core is too low for a fill SRAM above each pair (the stack needs 136.8 um), so u_fill0
@@ -213,11 +221,11 @@ place_on_grid tag2 $tag_east_x $upper_y R0 1
 # keep-out to the north edge, closed like the keep-out to cells and to the block's M1 to M4.
 # It runs along the pinless west side of the west tag column, so it splits neither the compare
 # logic nor a row into pieces too short for a tap. The width is 76 sites, or 114 M3 tracks.
-set corridor_x0 79.542
-set corridor_x1 83.646
+lassign $corridor_box corridor_x0 corridor_y0 corridor_x1 corridor_y1
 set corridor_width [expr {$corridor_x1 - $corridor_x0}]
-set die_y1 [expr {$core_y1 + $margin}]
-set corridor_box [list $corridor_x0 $keepout_y1 $corridor_x1 $die_y1]
+if {abs($corridor_y0 - $keepout_y1) > 1e-6 || abs($corridor_y1 - $die_y1) > 1e-6} {
+  error "corridor $corridor_box does not run from the keep-out to the north die edge"
+}
 if {$corridor_x0 < $keepout_x0 || $corridor_x1 > $keepout_x1} {
   error "corridor from $corridor_x0 to $corridor_x1 um leaves the keep-out's span"
 }
@@ -293,47 +301,73 @@ foreach row [$block getRows] {
 }
 
 # PINS
-# The setup leaves on the east edge in its bit order, bit 0 at the south, on a fixed pitch of
-# M4 tracks. The bit-slice columns take their heights from these pins.
-set east_ports {}
-for {set bit 0} {$bit < 544} {incr bit} {
-  lappend east_ports "rs_data\[$bit\]"
+# Every signal pin is placed from the committed table, so that no later netlist moves it. The
+# east edge carries the setup in its bit order, from which the bit-slice columns take their
+# heights.
+set pin_file [open [file join [file dirname [info script]] pins.csv]]
+set pin_lines [split [string trim [read $pin_file]] \n]
+close $pin_file
+set pin_lines [lsearch -all -inline -not -glob $pin_lines #*]
+if {[lindex $pin_lines 0] ne "pin,edge,layer,x,y,width,height,status"} {
+  error "pin table header [lindex $pin_lines 0], expected pin,edge,layer,x,y,width,height,status"
 }
-lappend east_ports rs_valid rs_ready
-set pin_pitch [expr {floor(($core_height - 2 * $edge_clearance) / [llength $east_ports] / [microns $m4_pitch]) * [microns $m4_pitch]}]
-set pin_span [expr {$pin_pitch * ([llength $east_ports] - 1)}]
-set pin_y0 [expr {$core_y0 + ($core_height - $pin_span) / 2}]
-set pin_y0 [expr {[microns $m4_first] + round(($pin_y0 - [microns $m4_first]) / [microns $m4_pitch]) * [microns $m4_pitch]}]
-set die_x1 [expr {$core_x1 + $margin}]
-set index 0
-foreach port $east_ports {
-  place_pin -pin_name $port -layer M4 -location [list $die_x1 [expr {$pin_y0 + $index * $pin_pitch}]] -force_to_die_boundary
-  incr index
+set pin_rows {}
+foreach line [lrange $pin_lines 1 end] {
+  set fields [split $line ,]
+  set numbers [lmap value [lrange $fields 3 6] {string is double -strict $value}]
+  if {[llength $fields] != 8 || [lindex $fields 1] ni {north east south west} || 0 in $numbers
+      || [lindex $fields 7] ni {FIXED PLACED}} {
+    error "pin table line not understood: $line"
+  }
+  set name [lindex $fields 0]
+  if {[info exists pin_row($name)]} {
+    error "pin table lists $name twice"
+  }
+  set pin_row($name) [lrange $fields 1 end]
+  lappend pin_rows $name
 }
 
-set north_ports {}
-set west_ports {}
+set ports {}
 foreach term [$block getBTerms] {
-  set name [$term getName]
-  if {[$term getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[string match m_axi_* $name] || [string match tc_* $name]} {
-    lappend north_ports $name
-  } elseif {[string match ahb_* $name] || [string match scan_* $name] || $name in {clk hclk rst_n hresetn}} {
-    lappend west_ports $name
-  } elseif {![string match rs_* $name]} {
-    error "port $name has no edge in the floorplan"
+  if {[$term getSigType] ni {POWER GROUND}} {
+    lappend ports [$term getName]
   }
 }
-set_io_pin_constraint -pin_names $north_ports -region top:*
-set_io_pin_constraint -pin_names $west_ports -region left:*
+set unlisted [lmap name $ports {expr {[info exists pin_row($name)] ? [continue] : $name}}]
+set unmatched [lmap name $pin_rows {expr {$name in $ports ? [continue] : $name}}]
+if {$unlisted ne "" || $unmatched ne ""} {
+  error "pin table against the netlist: [llength $unlisted] ports unlisted ([lrange $unlisted 0 3]),\
+    [llength $unmatched] rows name no port ([lrange $unmatched 0 3])"
+}
 
-# No north pin stands in the corridor's span or within half a micron of it, where the top's own
-# wires enter.
-set pin_exclusion [format "top:%.3f-%.3f" [expr {$corridor_x0 - 0.5}] [expr {$corridor_x1 + 0.5}]]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
-  -exclude $pin_exclusion
+# No north pin comes within the clearance of the corridor's sides, where the top's own wires
+# enter.
+set floating {}
+foreach name $pin_rows {
+  lassign $pin_row($name) edge layer x y width height status
+  if {$edge eq "north" && $x - $width / 2 < $corridor_x1 + $corridor_pin_clearance
+      && $x + $width / 2 > $corridor_x0 - $corridor_pin_clearance} {
+    error "pin $name at x $x um is within $corridor_pin_clearance um of the corridor"
+  }
+  if {$status eq "PLACED"} {
+    dict lappend floating [dict get {north top east right south bottom west left} $edge] $name
+    set options -placed_status
+  } else {
+    set options {}
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+    -force_to_die_boundary {*}$options
+}
+
+# The north and west pins keep the placed status that the pin placer gave them in the release,
+# with their edges and the corridor's exclusion. The first global placement lets such ports
+# float along those edges (-skip_io), and fixing them would change every later stage of the
+# released layout. The pins themselves never move, which the floorplan check confirms.
+dict for {side names} $floating {
+  set_io_pin_constraint -pin_names $names -region $side:*
+}
+exclude_io_pin_region -region [format "top:%.3f-%.3f" [expr {$corridor_x0 - $corridor_pin_clearance}] \
+  [expr {$corridor_x1 + $corridor_pin_clearance}]]
 
 # REPORT
 set report [open $::env(REPORTS_DIR)/floorplan.txt w]
@@ -358,6 +392,8 @@ foreach row [$block getRows] {
 }
 puts $report [format "standard cells %.2f %% of the %.1f um2 of rows" \
   [expr {100 * ($cell_area + $scan_growth + $tap_total) / $row_area}] $row_area]
+set pin_y0 [lindex $pin_row(rs_data\[0\]) 3]
+set pin_pitch [expr {[lindex $pin_row(rs_data\[1\]) 3] - $pin_y0}]
 puts $report [format "east pin pitch %.3f um from %.3f um" $pin_pitch $pin_y0]
 puts $report [format "M9 strap pair pitch %.3f um, first over %.3f um" $strap_pitch $west_channel_centre]
 foreach name [lsort [array names sram]] {

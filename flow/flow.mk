@@ -30,7 +30,7 @@ $(PD_DIR)/$(2): $(PD_DIR)/$(1).sum
 	$(PD_ENV) $(PNR) flow/$(1).tcl > $(PD_DIR)/$(1).log 2>&1 || { tail -n 20 $(PD_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call pd_inputs,floorplan,flow/floorplan.tcl flow/libraries.tcl $(PD_NETLIST)))
+$(eval $(call pd_inputs,floorplan,flow/floorplan.tcl flow/frozen.tcl flow/pins.csv flow/libraries.tcl $(PD_NETLIST)))
 $(eval $(call pd_stage,floorplan,1_floorplan.odb))
 $(eval $(call pd_inputs,pdn,flow/pdn.tcl flow/libraries.tcl $(PD_DIR)/1_floorplan.odb))
 $(eval $(call pd_stage,pdn,2_grid.odb))
@@ -92,14 +92,15 @@ final: $(PD_DIR)/8_final.gds $(PD_DIR)/final.png
 
 # FLOORPLAN AND SCAN CHECK
 PD_SETTINGS := flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
+PIN_TABLE := flow/pins.csv
 
 # The placed design is checked in CI and the routed one by make signoff.
 CHECK_DB ?= $(PD_DIR)/5_place.odb
 
 check-floorplan: $(CHECK_DB)
-	DESIGN_DB=$(CHECK_DB) SETTINGS_FILES="$(PD_SETTINGS)" REQUIRE_CHAINS=1 \
+	DESIGN_DB=$(CHECK_DB) SETTINGS_FILES="$(PD_SETTINGS)" PIN_TABLE=$(PIN_TABLE) REQUIRE_CHAINS=1 \
 	  $(PNR) flow/check_floorplan.tcl > $(PD_DIR)/check_floorplan.log 2>&1 || \
-	  { grep -E '^(pass|FAIL|note)' $(PD_DIR)/check_floorplan.log; exit 1; }
+	  { grep -E '^(pass|FAIL|note|pin) ' $(PD_DIR)/check_floorplan.log; exit 1; }
 	grep -E '^(pass|FAIL|note)|failed$$' $(PD_DIR)/check_floorplan.log
 	DESIGN_DB=$(CHECK_DB) BITSLICE_TABLE=$(PD_DIR)/bitslice.tsv \
 	  $(PNR) flow/check_bitslice.tcl > $(PD_DIR)/check_bitslice.log 2>&1 || \
@@ -119,16 +120,28 @@ check-bitslice-bad: $(PD_DIR)/5_place.odb
 	grep -E '^off its column: u_decode\.edge_a_q.*not fixed; not in the placement table$$' $(PD_DIR)/check_bitslice_bad.log
 	grep -E 'off their columns 1$$' $(PD_DIR)/check_bitslice_bad.log
 
-# The check must fail on the bad floorplan and settings kept under tests/cases.
-check-floorplan-bad:
+# The check must fail on the bad floorplan and settings kept under tests/cases, and on the
+# layout against a pin table with one pin moved, one left out and one port that does not exist.
+check-floorplan-bad: $(CHECK_DB)
 	@mkdir -p $(PD_DIR)
 	@if PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DEF=tests/cases/floorplan_bad.def \
-	  SETTINGS_FILES=tests/cases/floorplan_bad_settings.tcl REQUIRE_CHAINS=1 \
+	  SETTINGS_FILES=tests/cases/floorplan_bad_settings.tcl PIN_TABLE=$(PIN_TABLE) REQUIRE_CHAINS=1 \
 	  $(PNR) flow/check_floorplan.tcl > $(PD_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad floorplan"; exit 1; fi
 	grep -E '^FAIL|failed$$' $(PD_DIR)/check_floorplan_bad.log
 	@test "$$(grep -cE '^FAIL +corridor_(blockage|routing|instances|rows|shapes|pins) ' $(PD_DIR)/check_floorplan_bad.log)" -eq 6 || \
 	  { echo "expected every corridor rule to fail on the bad floorplan"; exit 1; }
+	sed -f tests/cases/pin_table_bad.sed $(PIN_TABLE) > $(PD_DIR)/pins_bad.csv
+	@if DESIGN_DB=$(CHECK_DB) SETTINGS_FILES="$(PD_SETTINGS)" PIN_TABLE=$(PD_DIR)/pins_bad.csv REQUIRE_CHAINS=1 \
+	  $(PNR) flow/check_floorplan.tcl > $(PD_DIR)/check_floorplan_pins_bad.log 2>&1; then \
+	  echo "floorplan check passed a layout that departs from its pin table"; exit 1; fi
+	grep -E '^(FAIL|pin) |failed$$' $(PD_DIR)/check_floorplan_pins_bad.log
+	@for fault in 'tc_valid moved' 'rs_ready extra' 'rs_spare missing'; do \
+	  grep -q "^pin $$fault: " $(PD_DIR)/check_floorplan_pins_bad.log || { echo "not reported: $$fault"; exit 1; }; done
+	@test "$$(grep -cE '^pin ' $(PD_DIR)/check_floorplan_pins_bad.log)" -eq 3 || \
+	  { echo "expected exactly the three pin faults"; exit 1; }
+	@test "$$(grep -cE '^FAIL ' $(PD_DIR)/check_floorplan_pins_bad.log)" -eq 1 && grep -qE '^FAIL +pins ' $(PD_DIR)/check_floorplan_pins_bad.log || \
+	  { echo "expected the pin rule alone to fail on the bad pin table"; exit 1; }
 
 # PICTURES
 picture: $(PD_DIR)/place.png $(PD_DIR)/floorplan.png $(PD_DIR)/final.png

@@ -19,7 +19,7 @@ $(HANDOFF_DIR)/pfu.v: $(PD_DIR)/8_final.v
 	cp $< $@
 
 # Abstract and constraints
-$(HANDOFF_DIR)/pfu.lef: $(PD_DIR)/8_final.odb flow/handoff.tcl flow/corners.tcl $(HANDOFF_SOURCE_SDC)
+$(HANDOFF_DIR)/pfu.lef: $(PD_DIR)/8_final.odb flow/handoff.tcl flow/frozen.tcl flow/corners.tcl $(HANDOFF_SOURCE_SDC)
 	@mkdir -p $(HANDOFF_WORK)
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DESIGN_DB=$< SDC_FILE=$(HANDOFF_SOURCE_SDC) \
 	  LEF_FILE=$@ HANDOFF_SDC=$(HANDOFF_DIR)/pfu_func.sdc \
@@ -98,7 +98,8 @@ $(HANDOFF_WORK)/arcs_block_%.tsv: $(HANDOFF_DIR)/pfu.v $(HANDOFF_DIR)/pfu_%.lib 
 	  { grep -E 'FAIL|Error' $(HANDOFF_WORK)/arcs_block_$*.log || tail -n 5 $(HANDOFF_WORK)/arcs_block_$*.log; exit 1; }
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_ARC_TABLES)
-	python3 flow/check_abstract.py rtl/pfu.sv $(HANDOFF_DIR)/pfu.lef $(HANDOFF_DIR)/pfu.v $(HANDOFF_DIR)/pfu_pins.csv
+	python3 flow/check_abstract.py rtl/pfu.sv $(HANDOFF_DIR)/pfu.lef $(HANDOFF_DIR)/pfu.v $(HANDOFF_DIR)/pfu_pins.csv \
+	  flow/frozen.tcl
 	$(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/pfu_ss.lib,$(HANDOFF_DIR)/pfu_ff.lib,$(HANDOFF_WORK)) || \
 	  { grep -m 20 -E 'FAIL|Error' $(HANDOFF_WORK)/liberty.log; exit 1; }
 	cat $(HANDOFF_WORK)/liberty.log
@@ -125,7 +126,7 @@ handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_ARC_TABLES)
 	@! grep -E 'FAIL .*(does not read|nominal|at [0-9.]+ V)' $(HANDOFF_BAD_DIR)/liberty.log
 	sed -f tests/cases/abstract_bad.sed $(HANDOFF_DIR)/pfu.lef > $(HANDOFF_BAD_DIR)/pfu.lef
 	@if python3 flow/check_abstract.py rtl/pfu.sv $(HANDOFF_BAD_DIR)/pfu.lef $(HANDOFF_DIR)/pfu.v \
-	  $(HANDOFF_DIR)/pfu_pins.csv > $(HANDOFF_BAD_DIR)/abstract.log 2>&1; then \
+	  $(HANDOFF_DIR)/pfu_pins.csv flow/frozen.tcl > $(HANDOFF_BAD_DIR)/abstract.log 2>&1; then \
 	  echo "the abstract check passed a bad abstract"; exit 1; fi
 	grep -E 'FAIL abstract: .*(missing|keep-out|corridor)' $(HANDOFF_BAD_DIR)/abstract.log
 	@test "$$(grep -cE 'FAIL abstract: .*(missing|keep-out|corridor)' $(HANDOFF_BAD_DIR)/abstract.log)" -eq 3 || \

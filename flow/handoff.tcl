@@ -29,17 +29,14 @@ if {![info exists ::env(LEF_FILE)]} {
 # edge are dropped in this session only, so that the abstract leaves both open to the top,
 # which places the sensor and monitor in the keep-out and wires them through the corridor.
 # Shapes are merged, not spread over whole layers, for the same reason.
+source [file join [file dirname [info script]] frozen.tcl]
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set keepout [[lindex [$block getBlockages] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set open_boxes [lmap frozen [list $keepout_box $corridor_box] {lmap value $frozen {expr {int(round($value * $dbu))}}}]
 set dropped 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  set over_keepout [expr {[$box xMin] == [$keepout xMin] && [$box yMin] == [$keepout yMin] &&
-    [$box xMax] == [$keepout xMax] && [$box yMax] == [$keepout yMax]}]
-  set over_corridor [expr {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax] &&
-    [$box yMin] == [$keepout yMax] && [$box yMax] == [$die yMax]}]
-  if {$over_keepout || $over_corridor} {
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $open_boxes} {
     odb::dbObstruction_destroy $obstruction
     incr dropped
   }
