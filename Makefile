@@ -39,6 +39,9 @@ docs:
 # OWN CHECKS OF NETLISTS
 -include tests/tests.mk
 
+# ECO 1 ON THE RELEASED DATABASE
+-include eco/eco.mk
+
 # SIGN-OFF
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pfu.toml
@@ -70,6 +73,7 @@ ci:
 	$(MAKE) scan-sim-bad
 	$(MAKE) equiv EQUIV_NETLIST=$(PD_DIR)/5_place.v
 	$(MAKE) early
+	$(MAKE) eco-ci
 	@echo "ci: all stages passed"
 
 # FULL SIGN-OFF
@@ -92,6 +96,11 @@ signoff:
 	$(MAKE) handoff
 	$(MAKE) handoff-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pfu -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks
+	$(MAKE) eco-except
+	$(MAKE) eco-bench
+	$(MAKE) eco-mutants
+	$(SIGNOFF) run signoff/pfu_eco1.toml --out $(BUILD)/signoff/pfu_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -337,3 +337,98 @@ a change were fixed before run 07_corridor; the others are answered here.
        the top extracts its corridor wires with the block's layout.
      - text only
 
+
+
+ECO 1: error count clear
+------------------------
+
+The plan for ECO 1 (doc/eco1.rst) and the 1.1 specification of the clear
+were read before any of its RTL, by a reviewer who had only the requirements,
+the specification and the plan. The reviewer worked the crossing and its
+collisions cycle by cycle in both clock domains. Every finding came with its
+failing case, and the plan and specification were changed for each before the
+RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - e1
+     - A second clearing write lands after the first handshake has ended
+       and a snapshot request has started. The first rule armed that snapshot
+       and let its load end the hold, so reads showed beats counted before
+       the second clear edge. A snapshot load at the edge that ends the write
+       had no stated priority either.
+     - serious
+     - The hold ends at the load of the first snapshot requested after the
+       last handshake ended, with no write since. A write clears
+       ``clear_armed`` and wins over a snapshot load at the same edge.
+     - bench case ``clear_back_to_back`` (second write at every offset),
+       mutants of the arm and load terms
+   * - e2
+     - A fabric reset cuts a handshake short. If ``clear_hold`` kept its
+       value, no handshake would end, nothing would arm, and ERROR_COUNT
+       would read 0 for ever while the core counts.
+     - medium
+     - The reset of every new register is stated. The five fabric control
+       registers reset to 0 on ``hresetn``, the synchronizers and
+       ``clear_ack`` have no reset.
+     - bench case ``clear_fabric_reset`` (reset at several offsets), four-state
+       reset check of the 1.1 RTL and netlist
+   * - e3
+     - ``u_cdc`` sits among the fabric flops, so "the nearest chain" could put
+       a ``clk`` flop between two ``hclk`` flops of chain 0, a crossing in
+       shift without a lockup latch. Chain lengths were not stated.
+     - medium
+     - New flops are stitched behind the nearest flop of their own clock, on
+       an ungated clock net, never behind a first synchronizer stage. Chain 0
+       grows from 756 to 766 flops, below 800.
+     - ECO stage report, scan shift simulation of the ECO netlist with
+       ``hclk`` early and late
+   * - e4
+     - The nearest register's clock net can lie behind a clock gate, which
+       would clock a synchronizer only while the gate is open. A new sink
+       also moves the arrival at every flop on that net, and hold repair
+       limited to new nets could not fix an old path.
+     - medium
+     - The ECO stage takes only a net with no clock gate up to the clock port
+       and fails otherwise. Hold is repaired on every endpoint, with the old
+       cells held in size and place, so repair can only add buffers.
+     - ECO stage, sign-off slack and clocks checks of ``pfu_eco1``
+   * - e5
+     - The plan's ``nets_rerouted`` bound was a placeholder, and a trial
+       without new flops would not cover chain and clock nets.
+     - medium
+     - The bounds are stated from an identity trial (2,044 nets rerouted,
+       656 cells added) with room for the ten registers' chain, clock and
+       boundary nets: 2,800 nets and 900 cells.
+     - goals of ``pfu_eco1``
+   * - e6
+     - The stated timings were loose. The clear edge is the third or fourth
+       ``clk`` edge, "within 32 hclk cycles" had one cycle of margin against
+       a worst case of 31, the 3-cycle bound ignored a request that waits
+       for settling or an earlier handshake, and no clock ratio was given.
+     - minor
+     - The specification builds each bound from its parts, the interface
+       gives 40 ``hclk`` cycles (48 after a fabric reset) with its
+       conditions, and ``clk`` must be at least as fast as ``hclk``.
+     - bench cases ``clear_reads`` and ``clear_fabric_reset``
+   * - e7
+     - Two rows contradicted the clear (RERR after an error snapshot, and a
+       read in a write's data phase returning the written value), and no
+       outcome was given for ``rst_n`` falling mid-handshake or for
+       ``hresetn`` low at the edge that ends the write.
+     - minor
+     - Both rows are qualified and the missing outcomes added.
+     - bench cases ``clear_core_reset`` and ``clear_fabric_reset``
+   * - e8
+     - The verification plan had no run for the clear.
+     - medium
+     - The ``ahb`` run takes the clear cases, one for each row of the Error
+       count clear table.
+     - ``+test=ahb``

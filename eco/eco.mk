@@ -1,0 +1,82 @@
+# ECO 1: ERROR COUNT CLEAR
+# The 1.0 tree stays as it is. A copy with eco/eco1.patch applied holds the 1.1 RTL, testbench
+# and documents, and runs the flow's own targets with its build folder in $(ECO_DIR). The ECO
+# stage itself works on the routed 1.0 database.
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PD := $(ECO_DIR)/pd
+ECO_BUILD = $(abspath $(ECO_DIR))
+ECO_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) THREADS=$(THREADS)
+ECO_KEEP = -o $(ECO_BUILD)/pd/7_route.odb -o $(ECO_BUILD)/pd/8_final.odb
+LEF_DIR := $(PLATFORM_DIR)/lef
+ECO_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x21 fakeram_256x128 fakeram7_64x256,$(LEF_DIR)/$(macro).lef)
+
+.PHONY: eco-src eco-synth eco eco-checks eco-bench eco-ci eco-mutants eco-except eco-force
+
+# Patched copy
+# The copy is laid anew on every call; the stages below it rerun only when content changes.
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(ECO_SRC)
+	cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco1.patch
+	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
+
+eco-synth: eco-src
+	$(ECO_MAKE) synth
+
+# CONE LIST
+$(ECO_DIR)/cone.txt: eco-synth eco/cone.py eco/eco1_registers.txt $(SYNTH_NETLIST)
+	python3 eco/cone.py --netlist $(ECO_DIR)/synth/pfu.v --old-netlist $(SYNTH_NETLIST) --lef $(ECO_LEFS) \
+	  --registers eco/eco1_registers.txt --output $@.new > $(ECO_DIR)/cone.log || { cat $(ECO_DIR)/cone.log; exit 1; }
+	cat $(ECO_DIR)/cone.log
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ECO STAGE
+# It reruns when the content of the script, the cone list or the 1.0 database changes.
+$(ECO_PD)/eco.sum: $(ECO_DIR)/cone.txt eco/eco1.tcl flow/corners.tcl constraints/pfu_func.sdc $(PD_DIR)/8_final.odb eco-force
+	@mkdir -p $(ECO_PD)/reports
+	@sha256sum $(filter-out eco-force,$^) | sed 's# [^ ]*/# #' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-force:
+
+$(ECO_PD)/7_route.odb: $(ECO_PD)/eco.sum
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BASE_DB=$(PD_DIR)/8_final.odb SDC_FILE=constraints/pfu_func.sdc \
+	  CONE_FILE=$(ECO_DIR)/cone.txt RESULTS_DIR=$(ECO_PD) REPORTS_DIR=$(ECO_PD)/reports \
+	  $(PNR) eco/eco1.tcl > $(ECO_PD)/eco.log 2>&1 || { grep -v -e STA-1122 -e '^read ' $(ECO_PD)/eco.log | tail -n 20; exit 1; }
+	cp $(PD_DIR)/bitslice.tsv $(ECO_PD)/bitslice.tsv
+
+# The flow's final stage then extracts, reports and streams the ECO database as it does 1.0's.
+eco: $(ECO_PD)/7_route.odb
+	$(ECO_MAKE) final -o $(ECO_BUILD)/pd/7_route.odb
+	sed -n '1,6p' $(ECO_PD)/reports/eco.txt
+
+# OWN CHECKS ON THE ECO DATABASE
+# Floorplan, corridor, pins and bit-slice columns, the four-state reset check of the 1.1 RTL
+# and netlist, the scan shift through all twelve chains and every hand-off view.
+eco-checks: eco
+	$(ECO_MAKE) check-floorplan CHECK_DB=$(ECO_BUILD)/pd/8_final.odb $(ECO_KEEP)
+	$(ECO_MAKE) xcheck
+	$(ECO_MAKE) scan-sim SCAN_NETLIST=$(ECO_BUILD)/pd/8_final.v SCAN_DIR=$(ECO_BUILD)/scan_sim_final $(ECO_KEEP)
+	$(ECO_MAKE) handoff $(ECO_KEEP)
+	$(ECO_MAKE) handoff-bad $(ECO_KEEP)
+
+# The 1.1 testbench in the copy, including NUM_MAD = 5
+eco-bench: eco-src
+	$(ECO_MAKE) bench
+	$(ECO_MAKE) bench-nummad5
+
+# Mutants of the changed lines
+eco-mutants: eco-src
+	cd $(ECO_SRC) && python3 eco/mutants.py --list eco/eco1_mutants.txt --build $(ECO_BUILD)/mutants -j $(THREADS)
+
+# The sign-off command's RTL checks of the patched copy, for CI
+eco-ci: eco-src
+	$(SIGNOFF) run signoff/pfu_eco1.toml --only lock,design,bench --out $(BUILD)/signoff_eco1_ci -j $(THREADS)
+
+# The [frozen] exceptions in signoff/pfu_eco1.toml must be the cells that the ECO removed and
+# added, as its report lists them.
+eco-except: eco
+	python3 eco/except_list.py $(ECO_PD)/reports/eco_cells.txt signoff/pfu_eco1.toml
