@@ -309,8 +309,9 @@ a change were fixed before run 07_corridor; the others are answered here.
      - should fix
      - The table is recomputed. The pin order file of the release fixes the
        positions for the top, and a netlist that moves a north or west pin
-       changes the interface. Pins are not yet frozen by the script.
-     - hand-off pin order check
+       changes the interface. From release 1.1 on, the floorplan places
+       every pin from the committed table flow/pins.csv.
+     - hand-off pin order check, pin rule of the floorplan check
    * - q
      - Utilization leaves out the corridor but not other areas without rows,
        and with 8,977 um^2 of macros it says little about cell density.

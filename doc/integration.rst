@@ -175,22 +175,23 @@ Pins and abstract
    * - edge
      - ports
    * - north
-     - ``m_axi_`` and ``tc_``, on M5, in the order the pin placer chose
+     - ``m_axi_`` and ``tc_``, on M5, in the order of release 1.0
    * - east
      - ``rs_``, on M4, with ``rs_data`` in ascending bit order from
        ``rs_data[0]`` at the south, then ``rs_valid`` and ``rs_ready`` above
        ``rs_data[543]``
    * - west
      - ``ahb_``, ``clk``, ``rst_n``, ``hclk``, ``hresetn`` and scan, on M4, in
-       the order the pin placer chose
+       the order of release 1.0
    * - south
      - none
 
 The four instances take the same views, so each has the same 1,039 signal
 pins in the same places. The rasterizer's pins should follow the same bit
-order so that the 546 wires run straight. The north and west orders can
-change with each netlist, so the top takes the exact pin positions from the
-LEF or from ``pfu_pins.csv`` of the release it uses.
+order so that the 546 wires run straight. Every pin is placed from a
+committed table of release 1.0's positions, and releases 1.0 and 1.1 have the
+same pins. The top takes the exact positions from the LEF or from
+``pfu_pins.csv``.
 
 The block contains the keep-out for the SoC's thermal sensor and process
 monitor, a square of one fifth of the core's height centred 40% from the

@@ -999,14 +999,15 @@ end, and ``rs_valid`` and then ``rs_ready`` sit above ``rs_data[543]`` at the
 north end. The bit-slice columns take their heights from these pins.
 
 The north edge carries every ``m_axi_`` and ``tc_`` port, on M5, and the west
-edge the ``ahb_``, clock, reset and scan ports, on M4. The floorplan script
-fixes only the edge of these ports, and keeps the north pins out of x 79.042 to
-84.146 um, the span of the sensor corridor and half a micron on each side,
-so that the top's wires turn into the corridor clear of the pins' own
-spacing. The pin placer chooses their order within the edge from the logic
-behind them, so the order can change with the netlist. The hand-off pin order
-file and the LEF give the positions of the release, and a later netlist that
-moves a north or west pin is a change of the interface to the top.
+edge the ``ahb_``, clock, reset and scan ports, on M4. No north pin lies in
+x 79.042 to 84.146 um, the span of the sensor corridor and half a micron on
+each side, so that the top's wires turn into the corridor clear of the pins'
+own spacing. For release 1.0 the pin placer chose the order within these two
+edges from the logic behind the pins. Those positions are now frozen: the
+floorplan script places every signal pin, east pins included, from
+flow/pins.csv, which flow/pin_table.py generated from release 1.0's pin
+order file and routed layout, and the floorplan check fails on a pin that
+differs from the table. A later netlist therefore cannot move a pin.
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
