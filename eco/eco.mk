@@ -12,7 +12,7 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 ECO_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram7_64x21 fakeram_256x128 fakeram7_64x256,$(LEF_DIR)/$(macro).lef)
 
-.PHONY: eco-src eco-synth eco eco-checks eco-bench eco-ci eco-mutants eco-except eco-force
+.PHONY: eco-src eco-synth eco eco-checks eco-xcheck-bad eco-bench eco-ci eco-mutants eco-except eco-force
 
 # Patched copy
 # The copy is laid anew on every call; the stages below it rerun only when content changes.
@@ -59,6 +59,7 @@ eco: $(ECO_PD)/7_route.odb
 eco-checks: eco
 	$(ECO_MAKE) check-floorplan CHECK_DB=$(ECO_BUILD)/pd/8_final.odb $(ECO_KEEP)
 	$(ECO_MAKE) xcheck
+	$(MAKE) eco-xcheck-bad
 	$(ECO_MAKE) scan-sim SCAN_NETLIST=$(ECO_BUILD)/pd/8_final.v SCAN_DIR=$(ECO_BUILD)/scan_sim_final $(ECO_KEEP)
 	$(ECO_MAKE) handoff $(ECO_KEEP)
 	$(ECO_MAKE) handoff-bad $(ECO_KEEP)
@@ -80,3 +81,22 @@ eco-ci: eco-src
 # added, as its report lists them.
 eco-except: eco
 	python3 eco/except_list.py $(ECO_PD)/reports/eco_cells.txt signoff/pfu_eco1.toml
+
+# The reset check reads the clear's registers through ERROR_COUNT and STATUS. A copy of the
+# 1.1 RTL without the fabric reset of clear_hold must fail it: the unknown hold keeps the error
+# snapshot out of the fabric copy, or makes the copy unknown in the netlist.
+ECO_BAD_SRC := $(ECO_DIR)/xcheck_bad/src
+ECO_BAD_BUILD = $(abspath $(ECO_DIR)/xcheck_bad)
+
+eco-xcheck-bad: eco-src
+	rm -rf $(ECO_BAD_SRC)
+	mkdir -p $(ECO_BAD_SRC)
+	tar -cf - -C $(ECO_SRC) . | tar -xf - -C $(ECO_BAD_SRC)
+	sed -i -f tests/cases/xcheck_clear_hold_reset.sed $(ECO_BAD_SRC)/rtl/pfu_cdc.sv
+	@test "$$(diff $(ECO_SRC)/rtl/pfu_cdc.sv $(ECO_BAD_SRC)/rtl/pfu_cdc.sv | grep -c '^<')" -eq 1 || \
+	  { echo "the edit does not apply to exactly one line"; exit 1; }
+	$(MAKE) -C $(ECO_BAD_SRC) BUILD=$(ECO_BAD_BUILD) THREADS=$(THREADS) synth
+	rm -rf $(ECO_BAD_BUILD)/xcheck
+	@if $(MAKE) -C $(ECO_BAD_SRC) BUILD=$(ECO_BAD_BUILD) xcheck > $(ECO_BAD_BUILD)/xcheck.log 2>&1; then \
+	  echo "the reset check passed an RTL without the reset of clear_hold"; exit 1; fi
+	grep -h 'after two error beats reads' $(ECO_BAD_BUILD)/xcheck/*.log

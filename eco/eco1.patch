@@ -557,3 +557,174 @@ index e0d9a9f..8eb24c3 100644
          error_count <= error_count + 32'd1;
      end
    end
+diff --git a/tests/xcheck/pfu_xcheck_tb.sv b/tests/xcheck/pfu_xcheck_tb.sv
+index f1624ce..09ec33b 100644
+--- a/tests/xcheck/pfu_xcheck_tb.sv
++++ b/tests/xcheck/pfu_xcheck_tb.sv
+@@ -10,6 +10,8 @@ module pfu_xcheck_tb;
+   localparam int READ_LIMIT = 100;
+   localparam int HOLD_CYCLES = 20;
+   localparam int REPORT_LIMIT = 10;
++  localparam int CLEAR_READS = 30;
++  localparam int SNAPSHOT_WAIT = 60;
+   localparam logic [63:0] TILE_COMMAND = {18'd1, 30'h0000_0040, 8'd3, 8'd5};
+ 
+   // CLOCKS
+@@ -41,10 +43,13 @@ module pfu_xcheck_tb;
+   logic         tc_valid = 1'b0;
+   logic [63:0]  tc_data;
+   logic         m_axi_arready = 1'b0;
++  logic         m_axi_rvalid = 1'b0;
+   logic [255:0] m_axi_rdata;
+   logic [5:0]   m_axi_rid;
+   logic [1:0]   m_axi_rresp;
+   logic         m_axi_rlast;
++  logic         ahb_hsel = 1'b0;
++  logic [1:0]   ahb_htrans = 2'd0;
+   logic [7:0]   ahb_haddr;
+   logic         ahb_hwrite;
+   logic [2:0]   ahb_hsize;
+@@ -96,7 +101,7 @@ module pfu_xcheck_tb;
+     .m_axi_araddr  (m_axi_araddr),
+     .m_axi_arid    (m_axi_arid),
+     .m_axi_arlen   (m_axi_arlen),
+-    .m_axi_rvalid  (1'b0),
++    .m_axi_rvalid  (m_axi_rvalid),
+     .m_axi_rready  (m_axi_rready),
+     .m_axi_rdata   (m_axi_rdata),
+     .m_axi_rid     (m_axi_rid),
+@@ -105,9 +110,9 @@ module pfu_xcheck_tb;
+     .rs_valid      (rs_valid),
+     .rs_ready      (1'b1),
+     .rs_data       (rs_data),
+-    .ahb_hsel      (1'b0),
++    .ahb_hsel      (ahb_hsel),
+     .ahb_haddr     (ahb_haddr),
+-    .ahb_htrans    (2'd0),
++    .ahb_htrans    (ahb_htrans),
+     .ahb_hwrite    (ahb_hwrite),
+     .ahb_hsize     (ahb_hsize),
+     .ahb_hwdata    (ahb_hwdata),
+@@ -181,6 +186,95 @@ module pfu_xcheck_tb;
+   // reset then falls alone between clock edges, with that read offered, and the fabric reset
+   // follows alone.
+   int waited;
++  int register_reads = 0;
++
++  task automatic ahb_idle();
++    ahb_hsel <= 1'b0;
++    ahb_htrans <= 2'd0;
++    ahb_haddr <= {8{idle_bit}};
++    ahb_hwrite <= idle_bit;
++    ahb_hsize <= {3{idle_bit}};
++  endtask
++
++  task automatic ahb_write(logic [7:0] address);
++    @(posedge hclk);
++    ahb_hsel <= 1'b1;
++    ahb_htrans <= 2'b10;
++    ahb_haddr <= address;
++    ahb_hwrite <= 1'b1;
++    ahb_hsize <= 3'd2;
++    @(posedge hclk);
++    ahb_idle();
++    ahb_hwdata <= 32'd0;
++    @(posedge hclk);
++    ahb_hwdata <= {32{idle_bit}};
++  endtask
++
++  // ERROR_COUNT must read the count given, and STATUS.RERR whether it is 0.
++  task automatic ahb_read(logic [7:0] address, int count, string name);
++    @(posedge hclk);
++    ahb_hsel <= 1'b1;
++    ahb_htrans <= 2'b10;
++    ahb_haddr <= address;
++    ahb_hwrite <= 1'b0;
++    ahb_hsize <= 3'd2;
++    @(posedge hclk);
++    ahb_idle();
++    @(negedge hclk);
++    register_reads++;
++    if ($isunknown(ahb_hrdata))
++      fail($sformatf("%s reads %h", name, ahb_hrdata));
++    else if (address == 8'h14 && ahb_hrdata !== count)
++      fail($sformatf("%s reads %0d, not %0d", name, ahb_hrdata, count));
++    else if (address == 8'h08 && ahb_hrdata[1] !== (count != 0))
++      fail($sformatf("%s reads RERR %b with a count of %0d", name, ahb_hrdata[1], count));
++  endtask
++
++  // One tile command, whose list read is answered with two SLVERR beats
++  task automatic error_beats();
++    logic [5:0] read_id;
++    tc_valid <= 1'b1;
++    tc_data <= TILE_COMMAND;
++    waited = 0;
++    @(posedge clk);
++    while (tc_ready !== 1'b1 && waited < READY_LIMIT) begin
++      @(posedge clk);
++      waited++;
++    end
++    tc_valid <= 1'b0;
++    tc_data <= {64{idle_bit}};
++    waited = 0;
++    while (m_axi_arvalid !== 1'b1 && waited < READ_LIMIT) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (m_axi_arvalid !== 1'b1) begin
++      fail("no list read for the error beats");
++      return;
++    end
++    read_id = m_axi_arid;
++    m_axi_arready <= 1'b1;
++    @(posedge clk);
++    m_axi_arready <= 1'b0;
++    for (int beat = 0; beat < 2; beat++) begin
++      m_axi_rvalid <= 1'b1;
++      m_axi_rid <= read_id;
++      m_axi_rresp <= 2'b10;
++      m_axi_rlast <= beat == 1;
++      m_axi_rdata <= '0;
++      waited = 0;
++      @(posedge clk);
++      while (m_axi_rready !== 1'b1 && waited < READ_LIMIT) begin
++        @(posedge clk);
++        waited++;
++      end
++    end
++    m_axi_rvalid <= 1'b0;
++    m_axi_rid <= {6{idle_bit}};
++    m_axi_rresp <= {2{idle_bit}};
++    m_axi_rlast <= idle_bit;
++    m_axi_rdata <= {256{idle_bit}};
++  endtask
+ 
+   task automatic wait_ready();
+     waited = 0;
+@@ -242,8 +336,26 @@ module pfu_xcheck_tb;
+     repeat (IDLE_CYCLES) @(posedge clk);
+     wait_ready();
+ 
++    // ERROR COUNT CLEAR
++    // The clear's registers show only through ERROR_COUNT and STATUS. The next list read is
++    // answered with two error beats, so that the count differs from the fabric copy, and both
++    // registers must then read known values, before the clear and until its hold has ended.
++    ahb_read(8'h14, 0, "ERROR_COUNT after the resets");
++    ahb_read(8'h08, 0, "STATUS after the resets");
++    error_beats();
++    repeat (SNAPSHOT_WAIT) @(posedge hclk);
++    ahb_read(8'h14, 2, "ERROR_COUNT after two error beats");
++    ahb_read(8'h08, 2, "STATUS after two error beats");
++    ahb_write(8'h14);
++    for (int read = 0; read < CLEAR_READS; read++) begin
++      ahb_read(8'h14, 0, "ERROR_COUNT after a clear");
++      ahb_read(8'h08, 0, "STATUS after a clear");
++    end
++
+     // RESULT
+     @(negedge clk);
++    if (register_reads == 0)
++      fail("no register was read");
+     if (address_samples == 0)
+       fail("the address channel was never sampled");
+     $display("samples: %0d core, %0d fabric, %0d with m_axi_arvalid not low", core_samples, fabric_samples,
