@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     incr slvt_cells
   }
 }
-# The keep-out is the one hard placement blockage.
+# The hard placement blockages are the keep-out and the sensor corridor.
 set keepout_area 0.0
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -39,7 +39,7 @@ if {![info exists cell_report_name]} {
 }
 set report [open $::env(REPORTS_DIR)/$cell_report_name w]
 puts $report [format "cells %d, cell area %.1f um2, macro area %.1f um2" $cells $cell_area $macro_area]
-puts $report [format "core %.1f um2, keep-out %.1f um2, utilization %.2f %%" $core_area $keepout_area $utilization]
+puts $report [format "core %.1f um2, keep-out and corridor %.1f um2, utilization %.2f %%" $core_area $keepout_area $utilization]
 puts $report [format "SLVT cells %d, share %.2f %% (limit 25 %%): %s" $slvt_cells $slvt_share \
   [expr {$slvt_share <= 25.0 ? "within" : "over"}]]
 close $report
