@@ -79,8 +79,12 @@ Ten registers are added: seven on ``hclk`` and three on ``clk``. The next-state
 logic of 96 registers changes: the two 32-bit error counts and the 32 bits of
 ``ahb_hrdata``, whose read multiplexer takes the forced 0.
 
-The crossing is listed in signoff/pfu_eco1.toml as a synchroniser crossing in
-each direction. The snapshot crossing into ``u_ahb_regs.error_count`` keeps its
+The patch adds the crossing's bounds to the constraints of both modes, as for
+the other handshakes: one core period from ``clear_req`` to the first stage of
+its synchronizer and from ``clear_ack`` to the first stage of its own, each
+with a false hold path. Without them the first ECO trial timed the request as
+a synchronous path and hold repair strung ten buffers on it. The crossing is
+listed in signoff/pfu_eco1.toml as a synchroniser crossing in each direction. The snapshot crossing into ``u_ahb_regs.error_count`` keeps its
 entry, since the hold only narrows the enable that ``u_count_ack_sync``
 qualifies.
 
@@ -89,8 +93,8 @@ Change on the routed database
 
 The 1.0 RTL, testbench, scripts and database stay as they are, and
 ``make signoff`` rebuilds 1.0 first. eco/eco1.patch holds the changes to the
-RTL, the testbench and the documents, and make applies it to a copy in
-build/eco1/src. The ECO stage then works on build/pd/8_final.odb:
+RTL, the constraints, the testbench, the reset check and the documents, and
+make applies it to a copy in build/eco1/src. The ECO stage then works on build/pd/8_final.odb:
 
 #. The patched RTL is synthesized with the 1.0 synthesis script and
    settings.
@@ -122,6 +126,35 @@ build/eco1/src. The ECO stage then works on build/pd/8_final.odb:
 Every figure and check of 1.0 is repeated on the result, and the sign-off
 command compares it with the 1.0 database under the [frozen] table of
 signoff/pfu_eco1.toml.
+
+Checks
+------
+
+``make signoff`` runs these on the ECO database and the patched copy, after
+the 1.0 sign-off:
+
+- the floorplan check (outline, keep-out, corridor, the pins against
+  flow/pins.csv, chains and layers) and the bit-slice check against the 1.0
+  placement table, so that no traced register has moved
+- the four-state reset check of the 1.1 RTL and its netlist, which in 1.1
+  also answers a list read with two error beats and reads ERROR_COUNT and
+  STATUS before and after a clear, and its bad input, a copy without the
+  reset of ``clear_hold``
+- the scan shift simulation through all twelve chains of the ECO netlist
+- every hand-off view, written from the ECO database, with its check and bad
+  input, the comparison of the Liberty arcs with the block's own timing
+  included
+- ``make eco-except``, which compares the [frozen] exceptions with the cells
+  that the ECO stage removed and added
+- the 1.1 testbench, also at ``NUM_MAD`` = 5
+- the mutant run on the changed lines (eco/mutants.py with
+  eco/eco1_mutants.txt), in which every mutant is caught by a bench run or
+  survives as listed there with its reason, and its bad input, a list that
+  it must refuse
+- the sign-off command on ``pfu_eco1``
+
+CI runs the sign-off command's ``lock``, ``design`` and ``bench`` checks of
+``pfu_eco1`` on the patched copy.
 
 Bounds
 ------

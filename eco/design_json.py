@@ -19,5 +19,6 @@ for key in ("spec", "model"):
     design[key] = moved(design[key])
 for macro in design["macros"]:
     macro["model"] = [moved(path) for path in macro["model"]]
+design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
 json.dump(design, sys.stdout, indent=2)
 print()

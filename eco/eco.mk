@@ -35,15 +35,15 @@ $(ECO_DIR)/cone.txt: eco-synth eco/cone.py eco/eco1_registers.txt $(SYNTH_NETLIS
 
 # ECO STAGE
 # It reruns when the content of the script, the cone list or the 1.0 database changes.
-$(ECO_PD)/eco.sum: $(ECO_DIR)/cone.txt eco/eco1.tcl flow/corners.tcl constraints/pfu_func.sdc $(PD_DIR)/8_final.odb eco-force
+$(ECO_PD)/eco.sum: $(ECO_DIR)/cone.txt eco/eco1.tcl flow/corners.tcl $(ECO_SRC)/constraints/pfu_func.sdc $(PD_DIR)/8_final.odb eco-force
 	@mkdir -p $(ECO_PD)/reports
-	@sha256sum $(filter-out eco-force,$^) | sed 's# [^ ]*/# #' > $@.new
+	@sha256sum $(filter-out eco-force,$^) | sed 's# .*/# #' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco-force:
 
 $(ECO_PD)/7_route.odb: $(ECO_PD)/eco.sum
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BASE_DB=$(PD_DIR)/8_final.odb SDC_FILE=constraints/pfu_func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BASE_DB=$(PD_DIR)/8_final.odb SDC_FILE=$(ECO_SRC)/constraints/pfu_func.sdc \
 	  CONE_FILE=$(ECO_DIR)/cone.txt RESULTS_DIR=$(ECO_PD) REPORTS_DIR=$(ECO_PD)/reports \
 	  $(PNR) eco/eco1.tcl > $(ECO_PD)/eco.log 2>&1 || { grep -v -e STA-1122 -e '^read ' $(ECO_PD)/eco.log | tail -n 20; exit 1; }
 	cp $(PD_DIR)/bitslice.tsv $(ECO_PD)/bitslice.tsv

@@ -4,11 +4,11 @@ design = "build/eco1/design.json"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/pfu_func.sdc"]
+sdc = ["build/eco1/src/constraints/pfu_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pfu_shift.sdc"]
+sdc = ["build/eco1/src/constraints/pfu_shift.sdc"]
 
 # PORT DRIVERS AND LOADS
 [[timing.port]]
