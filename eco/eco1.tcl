@@ -2,8 +2,6 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 
 read_db $::env(BASE_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -551,6 +549,11 @@ proc clear_wires {} {
 }
 
 legalize
+
+# CONSTRAINTS
+# Read once the new registers exist, so that the crossing bounds find them.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE OF THE CHANGED NETS
 global_route -start_incremental
