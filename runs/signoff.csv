@@ -20,3 +20,24 @@ pfu,setup_slack_ns,0.023035
 pfu,synth_cells,33041
 pfu,timed_endpoints,39954
 pfu,wire_length_um,432643
+pfu_eco1,bench_cycles,7395
+pfu_eco1,bench_hit_setups_per_kcycle,1000
+pfu_eco1,bench_hit_window_end_ns,7094
+pfu_eco1,bench_hit_window_start_ns,1894
+pfu_eco1,bench_short_tile_1_setups_per_kcycle,37
+pfu_eco1,bench_short_tile_2_setups_per_kcycle,75
+pfu_eco1,bench_short_tile_4_setups_per_kcycle,148
+pfu_eco1,bench_short_tile_8_setups_per_kcycle,293
+pfu_eco1,cell_area_um2,6310.01
+pfu_eco1,core_area_um2,28464.4
+pfu_eco1,die_area_um2,29218.1
+pfu_eco1,excepted_endpoints,1224
+pfu_eco1,exceptions,52
+pfu_eco1,hold_slack_ns,0.010271
+pfu_eco1,max_delays_ns,4.9
+pfu_eco1,period_ns,1
+pfu_eco1,power_mw,60.3501
+pfu_eco1,setup_slack_ns,0.022713
+pfu_eco1,synth_cells,33247
+pfu_eco1,timed_endpoints,39994
+pfu_eco1,wire_length_um,435083
