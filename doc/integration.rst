@@ -274,7 +274,11 @@ Hand-off views
 
 ``make handoff`` builds the views below from the routed block into
 build/handoff and checks them. From a clean checkout it runs the whole flow
-first.
+first. Those are release 1.0's. The views of release 1.1 are written the same
+way from the ECO database by ``make eco-checks``, into build/eco1/handoff, and
+pass the same checks. Their outline, pins, keep-out and corridor are 1.0's,
+so a top built on 1.0 takes 1.1 without a floorplan change, and its timing
+figures change by less than a picosecond (runs/09_eco1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -569,3 +573,16 @@ After a fabric reset the registers read 0 and the core takes those values, so
 the driver programs EPOCH and RECORD_BASE again and waits for PENDING as above.
 After a core reset alone nothing needs reprogramming, because the core fetches
 the current values before it takes a tile.
+
+
+Software rule for the error count
+---------------------------------
+
+From release 1.1, a write of any value to ERROR_COUNT clears the error count
+and STATUS.RERR. A driver that handles an error response reads ERROR_COUNT,
+acts on it and writes ERROR_COUNT. Reads return 0 from the write until the
+cleared count shows, within 40 ``hclk`` cycles, so a driver that polls for the
+next error needs no delay of its own. Error beats that arrive in the few cycles
+before the clear reaches the core are cleared with the rest, so the driver
+clears while no read that may fail is outstanding, or accepts that loss.
+Release 1.0 ignores the write, and there only a core reset clears the count.

@@ -7,3 +7,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cor
 06_first_signoff,2026-12-22,7db5d1f,GDS and sign-off (SIGNOFF PASS),+50.4,0,+3.8 (FF),0,0,28464,40231,make signoff; own checks pass; power 60.3 mW; IR 1.23 %
 07_corridor,2026-12-22,ee409a4,GDS and sign-off (record only fails),+23.0,0,+10.3 (FF),0,0,28464,40454,frozen outline; sensor corridor; 4289 traced bit-slice registers fixed; hold margin 15 ps on global routes; placement estimate +12.4
 08_release,2026-12-22,7228922,GDS and sign-off (SIGNOFF PASS under --release),+23.0,0,+10.3 (FF),0,0,28464,40454,make release from a clean clone; own checks and hand-off view checks pass and fail on their bad inputs; nothing pending
+09_eco1,2026-12-23,a01d871,ECO on the routed 1.0 database and sign-off (SIGNOFF PASS with --record),+22.7,0,+10.3 (FF),0,0,28464,40886,ECO 1 error count clear; 703 cells added 271 removed 0 moved; 2051 nets rerouted; lock and frozen pass
