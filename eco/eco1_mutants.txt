@@ -29,6 +29,7 @@ rtl/pfu_cdc.sv `error_count <= {31'd0, event_rerr};` `error_count <= {31'd1, eve
 
 # FABRIC REGISTERS
 rtl/pfu_ahb_regs.sv `write_clear <= 1'b0;` `` write decode loses its reset
+rtl/pfu_ahb_regs.sv `write_clear <= 1'b0;` `write_clear <= access & ahb_hwrite & (word == REG_ERROR_COUNT[7:2]);` write decode follows the bus in reset
 rtl/pfu_ahb_regs.sv `write_clear <= access & ahb_hwrite & (word` `write_clear <= access & 1'b1 & (word` reads clear too
 rtl/pfu_ahb_regs.sv `(word == REG_ERROR_COUNT[7:2]);` `(word == 6'd7);` clear decoded at 0x1C
 rtl/pfu_ahb_regs.sv `if (!hresetn)\n      error_count <= '0;` `if (!hresetn)\n      ;` error count copy loses its reset
