@@ -72,16 +72,19 @@ eco-bench: eco-src
 # Mutants of the changed lines
 # Each drawn mutant of eco/eco1_mutants.txt must be caught by a run of the 1.1 bench, or survive
 # as listed there with its reason. A list with unparsed lines must be refused before any build.
+# Each mutant is a bench build of its own, so the run takes its own job count.
+MUTANT_JOBS ?= $(THREADS)
+
 eco-mutants: eco-src
-	cd $(ECO_SRC) && python3 eco/mutants.py $(ECO_BUILD)/mutants --base $(CURDIR)/rtl -j $(THREADS) \
-	  > $(ECO_DIR)/mutants.log 2>&1 || { cat $(ECO_DIR)/mutants.log; exit 1; }
-	cat $(ECO_DIR)/mutants.log
+	cd $(ECO_SRC) && python3 eco/mutants.py $(ECO_BUILD)/mutants --base $(CURDIR)/rtl -j $(MUTANT_JOBS) \
+	  > $(ECO_BUILD)/mutants.log 2>&1 || { cat $(ECO_BUILD)/mutants.log; exit 1; }
+	cat $(ECO_BUILD)/mutants.log
 	@if cd $(ECO_SRC) && python3 eco/mutants.py $(ECO_BUILD)/mutants_bad --base $(CURDIR)/rtl \
-	  --list tests/cases/eco1_mutants_unparsed.txt > $(ECO_DIR)/mutants_bad.log 2>&1; then \
+	  --list tests/cases/eco1_mutants_unparsed.txt > $(ECO_BUILD)/mutants_bad.log 2>&1; then \
 	  echo "the mutant run took a list with unparsed lines"; exit 1; fi
-	@test "$$(grep -c '^FAIL' $(ECO_DIR)/mutants_bad.log)" -eq 4 || { cat $(ECO_DIR)/mutants_bad.log; exit 1; }
+	@test "$$(grep -c '^FAIL' $(ECO_BUILD)/mutants_bad.log)" -eq 4 || { cat $(ECO_BUILD)/mutants_bad.log; exit 1; }
 	@test ! -d $(ECO_BUILD)/mutants_bad/mutant01 || { echo "the mutant run built from a bad list"; exit 1; }
-	cat $(ECO_DIR)/mutants_bad.log
+	cat $(ECO_BUILD)/mutants_bad.log
 
 # The sign-off command's RTL checks of the patched copy, for CI
 eco-ci: eco-src
