@@ -1,5 +1,135 @@
-Inishbofin-PFU release 1.0
-==========================
+Inishbofin-PFU release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1: a write of any value to ERROR_COUNT
+(0x14) clears the core's error count and STATUS.RERR, so that a driver can
+acknowledge a bus error and watch for the next one without a core reset.
+Ports, pins, SRAMs, the other registers, the outline and every timing target
+are those of 1.0. doc/eco1.rst is the plan, doc/design_review.rst holds its
+review, and the patched copy's doc/interface.rst gives the behaviour of 1.1
+and how 1.0 differed.
+
+The change was made as an ECO on the routed 1.0 database, which
+``make signoff`` still rebuilds first. eco/eco1.patch holds the 1.1 RTL,
+constraints, testbench, reset check and documents; the ECO stage replaces the
+next-state logic of 96 registers and adds ten with every 1.0 cell locked
+(runs/09_eco1.rst). The release is commit 4a85abb and its release run
+10_release_1_1 (runs/10_release_1_1.rst).
+
+Delivered
+~~~~~~~~~
+
+``make eco-checks`` writes the views from the ECO database into
+build/eco1/handoff and checks each one, the Liberty arcs against the block's
+own timing included. Sizes are those of run 10_release_1_1. The pin file is
+identical to 1.0's, and the abstract has the same outline, pins, keep-out and
+corridor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - view
+     - bytes
+     - content
+   * - ``pfu.gds``
+     - 87,162,384
+     - final layout, SRAMs as black boxes
+   * - ``pfu.lef``
+     - 1,580,322
+     - abstract, keep-out and sensor corridor open on M1 to M4
+   * - ``pfu_ss.lib``
+     - 2,804,237
+     - timing view at SS (0.63 V, 100 C)
+   * - ``pfu_ff.lib``
+     - 2,807,126
+     - timing view at FF (0.77 V, 0 C)
+   * - ``pfu.v``
+     - 20,048,926
+     - routed netlist with scan chains
+   * - ``pfu.spef``
+     - 64,136,128
+     - parasitics, valid at both corners
+   * - ``pfu_func.sdc``
+     - 457,805
+     - constraints of the functional mode
+   * - ``pfu_shift.sdc``
+     - 457,831
+     - constraints of scan shift
+   * - ``pfu_pins.csv``
+     - 38,910
+     - pin order and positions, 1,039 signal pins, as in 1.0
+   * - ``pfu_model_arcs.txt``
+     - 1,858
+     - port arcs of the timing views against the block's own timing
+
+Sign-off
+~~~~~~~~
+
+``make release`` at commit 4a85abb, from a clean clone placed beside the
+locked limits and with an empty build folder, rebuilt 1.0 and then the ECO,
+ran the project's own checks on both with their bad inputs, and ended the
+sign-off command's release runs of ``pfu`` and ``pfu_eco1`` in SIGNOFF PASS
+with nothing pending and ``lock`` passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - setup slack at SS / TT / FF, ps
+     - +23.0 / +149.1 / +213.3
+     - +22.7 / +149.6 / +213.4
+   * - hold slack at FF / SS, ps
+     - +10.3 / +35.5
+     - +10.3 / +35.5
+   * - placed cells, synthesized cells
+     - 40,454, 33,041
+     - 40,886, 33,247
+   * - ECO cells added, removed, resized, moved
+     -
+     - 703, 271, 0, 0
+   * - nets rerouted by the ECO
+     -
+     - 2,051 (bound 2,800)
+   * - power at the workload (estimate)
+     - 60.3 mW
+     - 60.4 mW
+   * - static IR drop of the block, worst rail (estimate)
+     - 1.23 %
+     - 1.23 %
+   * - DRC markers judged, router violations, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.0 below stand, except that every pin is now placed from a committed
+table of 1.0's positions. Further:
+
+- Error beats counted between a clearing write and the core's clear edge, at
+  most 3 ``hclk`` cycles later when the crossing is idle, are cleared with the
+  rest. A clear cut short by a fabric reset may or may not reach the core.
+- Five drawn mutants of the changed lines survive as listed in
+  eco/eco1_mutants.txt, because no legal input shows them at the ports (three
+  lost resets, the hold never released, and the write strobe without
+  ``ahb_hready``). The sign-off command's own draw over the whole 1.1 RTL
+  also left ``write_clear`` following the bus through a fabric reset. Only a
+  write whose address phase falls in the reset shows it, which AHB forbids
+  but the interface answers, so the bench's fabric reset case now issues one,
+  and the mutant run on the changed lines holds that mutant too.
+- The ECO's cone replacement keeps the old cells that still feed unchanged
+  registers, so the 1.1 netlist is not what a fresh synthesis of the 1.1 RTL
+  would place; the sign-off command proves it equal to that synthesis.
+
+Release 1.0
+-----------
 
 Release 1.0 is the triangle parameter fetch unit hardened flat on ASAP7 at
 1.0 GHz with ``NUM_MAD`` = 10, for four instances at the GPU top. The RTL is
@@ -9,7 +139,7 @@ sign-off come from commit 7228922 and its release run 08_release
 only records and documents to it.
 
 Delivered
----------
+~~~~~~~~~
 
 ``make handoff`` writes the views into build/handoff and checks each one.
 Sizes are those of run 08_release.
@@ -55,7 +185,7 @@ Sizes are those of run 08_release.
 doc/integration.rst tells the top how to use them.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make release`` at commit 7228922, from a clean checkout with an empty build
 folder, rebuilt the block, ran the project's own checks and their bad inputs,
@@ -86,7 +216,7 @@ pending (runs/08_release.rst, runs/signoff_pass.txt).
      - 0, 0, pass
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAM views are typical only, so every figure that rests on an SRAM is
   an estimate: read and write timing at the macros, hold at their inputs,

@@ -9,63 +9,70 @@ its 16x16 tile and sends one 544-bit setup per primitive to the rasterizer, in
 list order. Hits run at one setup per cycle. A 32-bit AHB-Lite slave on its own
 clock holds the render-pass epoch, the record base and the counters.
 
-The block is hardened flat on ASAP7 at 1.0 GHz.
+The block is hardened flat on ASAP7 at 1.0 GHz. Release 1.1 adds a clear of
+the error count by an AHB write (ECO 1, doc/eco1.rst), made as an ECO on the
+routed database of release 1.0.
 
 ![Routed layout](runs/layout.png)
 
-The routed block of release 1.0, 215.6 x 135.5 um: data SRAMs on the south
+The routed block of release 1.1, 215.6 x 135.5 um: data SRAMs on the south
 edge, the keep-out for the SoC's sensors above `u_fill0` with its corridor to
 the north edge, the tag SRAMs beside the corridor, and the bit-slice register
 columns along the east edge where the setup port leaves.
 
 ## Targets and results
 
-Figures come from run 08_release (commit 7228922, `make release` from a clean
-checkout with an empty build folder), whose report excerpt is
-runs/signoff_pass.txt, unless the row says otherwise. SRAM timing, power and
-drop rest on the typical-only SRAM views and are estimates.
+Figures are those of release 1.1, from run 10_release_1_1 (commit 4a85abb,
+`make release` from a clean clone beside the locked limits, with an empty
+build folder), whose report excerpt is runs/signoff_pass.txt, unless the row
+says otherwise. Release 1.0 (commit 7228922, run 08_release) differs only
+where runs/09_eco1.rst says. SRAM timing, power and drop rest on the
+typical-only SRAM views and are estimates.
 
 | target (specification) | result |
 |---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | setup slack +23.0 ps at SS, +149.1 ps at TT, +213.3 ps at FF |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | setup slack +22.7 ps at SS, +149.6 ps at TT, +213.4 ps at FF |
 | hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS |
 | fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check |
-| scan shift at 100 MHz, 12 chains of at most 800 flops | 12 chains of 756; shift slack +789 ps; shift simulation of the routed netlist passes |
+| scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes |
 | port budgets (AXI 550/500, tile command 400, rasterizer 400/350, AHB 1,100 ps) | sdc and constrained checks pass |
 | one setup per cycle on hits | 1000 setups per 1000 cycles at 200 cycles of list latency (workload run) |
 | hit at the port at most 9 cycles after its lookup starts | 7 cycles; checked at the ports in every run |
 | SLVT at most 25 % of cells | 3.6 % (own floorplan check) |
-| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.6 % of the core less keep-out and corridor after routing |
-| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,454 placed (33,041 synthesized) |
+| ECO 1 on the routed 1.0 database: no 1.0 cell moved, at most 900 cells added and 2,800 nets rerouted | 0 moved, 703 added, 271 removed, 0 resized, 2,051 nets rerouted; ports, pins, pin order, outline, placement and clock tree as in 1.0 but the listed cells |
+| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing |
+| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) |
 | signals on M1 to M7, grid on M8 and M9 | routing check passes; own layer check passes |
 | static IR drop at most 3 % per rail | 1.23 % of the block, fed over its M9 pins; the top has 1.77 % |
 | keep-out and sensor corridor closed to cells and M1 to M4, open in the abstract | no instance, row or M1 to M4 shape inside, after routing; abstract check passes (own checks) |
 | bit-slice registers traced from the data SRAMs to the port, fixed in their columns | 4,289 traced, 0 off their columns after routing (own check) |
 | DRC and LVS | 0 judged DRC markers, 0 router violations; LVS passes |
 | hand-off views, each with a check | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode, pin order; all checks pass and fail on their bad inputs |
-| power at the workload | 60.3 mW, of which 38.9 mW is the SRAMs' stated power |
+| power at the workload | 60.4 mW, of which 38.9 mW is the SRAMs' stated power |
 
 ## Status
 
-Release 1.0 (doc/release_notes.rst). The block is signed off: run 08_release
-gave SIGNOFF PASS under the release bars with signoff/pending empty, and the
-project's own checks passed on the routed design and failed on their bad
-inputs. The block is flat, so there is no hierarchy to time flat and no level
-check.
+Release 1.1 (doc/release_notes.rst), commit 4a85abb, signed off: run
+10_release_1_1 gave SIGNOFF PASS under the release bars for both levels,
+`pfu` (release 1.0, rebuilt) and `pfu_eco1` (the ECO), with signoff/pending
+empty and the lock compared, and the project's own checks passed on both
+routed designs and failed on their bad inputs. Release 1.0 is commit 7228922
+(run 08_release). The block is flat, so there is no hierarchy to time flat.
 
-The RTL is frozen at commit a428e45 (doc/spec.rst, RTL freeze). Coverage is
-100 % of lines and branches; two mutants survive, and doc/spec.rst says why no
-port can show them.
+The 1.0 RTL is frozen at commit a428e45 (doc/spec.rst, RTL freeze), and the
+1.1 RTL is that RTL with eco/eco1.patch. Coverage is 100 % of lines and
+branches. The sign-off command's mutant draw leaves survivors within its
+bars, which doc/spec.rst and doc/release_notes.rst explain. Of the 32 mutants
+of the changed lines, 27 are caught and five that no legal input shows
+survive as listed in eco/eco1_mutants.txt.
 
 Open points, none of which the sign-off command judges:
 
 - The sensor corridor is sized for assumed wiring (32 signals and a supply
   pair), which the top must confirm (doc/integration.rst).
-- The north and west pin order follows the netlist; the release pin file is
-  the contract, and the floorplan script does not yet freeze it.
 - The IR figure is the block's share only; the top adds its own drop.
-- Setup has 23 ps to spare at SS, on the second rebase stage's carry chain
-  (runs/07_corridor.rst).
+- Setup has 22.7 ps to spare at SS, on the second rebase stage's carry chain
+  (runs/07_corridor.rst), which the ECO did not touch.
 
 ## Using the repository
 
@@ -76,19 +83,21 @@ them runs each step and gives their versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan, bit-slice, reset and scan checks with their bad inputs, equivalence of the placed netlist to the RTL and the early sign-off |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan, bit-slice, reset and scan checks with their bad inputs, equivalence of the placed netlist to the RTL, the early sign-off, and sign-off's lock, design and bench checks of the ECO's patched copy |
 | `make bench` | the twelve testbench runs in Verilator (`make bench NUM_MAD=5` for five multiply-adds) |
 | `make model` | the two Murphi models of the protocol and the pipeline, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage into build/; a stage reruns when the content of its inputs changes |
 | `make handoff` | the hand-off views in build/handoff, each with its check |
-| `make signoff` | the whole block from a clean checkout to GDS, the hand-off views, the project's own checks on the routed design with their bad inputs, then the sign-off command |
+| `make eco` | ECO 1: the patched copy in build/eco1/src, its synthesis, the cone list and the ECO stage on the routed 1.0 database, then the final stage |
+| `make eco-checks` | the own checks and hand-off views of the ECO database in build/eco1 |
+| `make signoff` | release 1.0 from a clean checkout to GDS, its hand-off views and own checks with their bad inputs and the sign-off command on `pfu`, then ECO 1 with its checks, bench, mutant run on the changed lines and the sign-off command on `pfu_eco1` |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, writing the sign-off figures to runs/signoff.csv, which later runs compare against |
-| `make release` | the same under the sign-off command's release bars, where nothing may be open |
+| `make release` | the same under the sign-off command's release bars, where nothing may be open; run it from a clean clone beside the locked limits, so that the lock is compared (`MUTANT_JOBS` sets the mutant run's parallel builds) |
 
 The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7` and the
 kit's layer map from `$PDK_ROOT/asap7`; both variables must be set in the
 environment. To go from a checkout to the hand-off views, run `make handoff`
-(2.5 minutes at `THREADS=4` from an empty build folder) and take the files from build/handoff.
+(2.5 minutes at `THREADS=4` from an empty build folder) and take the files from build/handoff. The views of release 1.1 come from `make eco-checks`, in build/eco1/handoff.
 
 .ci/run installs the Debian packages that the checks use and runs `make ci`.
 make creates build/ and the folders under it. The folder is not part of the
@@ -101,8 +110,11 @@ there. From a clean checkout they build everything.
 - doc/spec.rst: the specification, with the pipeline, memories, clocking,
   resets, floorplan, sizes and margins and the verification plan
 - doc/interface.rst: ports, registers and what happens where requests meet
-- doc/design_review.rst: the review of the plan and the cases that cover it
+- doc/design_review.rst: the reviews of the plan and of ECO 1, and the cases
+  that cover them
+- doc/eco1.rst: the plan of ECO 1, the error count clear of release 1.1
 - doc/integration.rst: notes for the GPU top and the hand-off views
-- doc/release_notes.rst: release 1.0, what it delivers and its known limitations
+- doc/release_notes.rst: releases 1.1 and 1.0, what they deliver and their
+  known limitations
 - runs/: the table of runs (runs/runs.csv), a record of each run that decided
   something, excerpts of the sign-off reports and the layout picture
