@@ -42,6 +42,9 @@ docs:
 # ECO 1 ON THE RELEASED DATABASE
 -include eco/eco.mk
 
+# RELEASE 1.2 AT 1.1 GHZ
+-include speed/speed.mk
+
 # SIGN-OFF
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pfu.toml
