@@ -1,8 +1,16 @@
+import argparse
 import csv
 import re
 import sys
+from collections import Counter
 
-rtl_file, lef_file, netlist_file, pin_file, frozen_file = sys.argv[1:6]
+files = ("rtl_file", "lef_file", "netlist_file", "pin_file", "frozen_file")
+parser = argparse.ArgumentParser()
+for name in files:
+    parser.add_argument(name)
+parser.add_argument("--reference", help="abstract whose outline and pins this one must keep")
+arguments = parser.parse_args()
+rtl_file, lef_file, netlist_file, pin_file, frozen_file = (getattr(arguments, name) for name in files)
 failures = []
 
 # FROZEN BOXES
@@ -49,41 +57,58 @@ with open(netlist_file) as netlist:
             break
 
 # ABSTRACT PINS AND OBSTRUCTIONS
-lef_pins = {}
-supplies = {}
-obstructions = []
-size = None
-pin = layer = None
-in_obstruction = False
-with open(lef_file) as lef:
-    for line in lef:
-        words = line.replace(";", " ").split()
-        if not words:
-            continue
-        if words[0] == "SIZE":
-            size = (float(words[1]), float(words[3]))
-        elif words[0] == "PIN":
-            pin = {"name": words[1], "shapes": []}
-        elif words[0] == "DIRECTION" and pin:
-            pin["direction"] = words[1].lower()
-        elif words[0] == "USE" and pin:
-            pin["use"] = words[1]
-        elif words[0] == "END" and pin and words[1:] == [pin["name"]]:
-            if pin["use"] in ("POWER", "GROUND"):
-                supplies[pin["name"]] = pin["use"]
-            else:
-                lef_pins[pin["name"]] = pin
-            pin = None
-        elif words[0] == "OBS":
-            in_obstruction = True
-        elif words[0] == "LAYER":
-            layer = words[1]
-        elif words[0] == "RECT":
-            box = tuple(float(value) for value in words[1:5])
-            if pin:
-                pin["shapes"].append((layer, box))
-            elif in_obstruction:
-                obstructions.append((layer, box))
+# A pin or an obstruction may hold only layers and rectangles, so that no shape goes unread.
+def read_abstract(path):
+    abstract = {"size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": []}
+    pin = layer = None
+    in_obstruction = False
+    with open(path) as lef:
+        for number, line in enumerate(lef, 1):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if (pin and words[0] not in ("DIRECTION", "USE", "PORT", "LAYER", "RECT", "END")
+                    or in_obstruction and words[0] not in ("LAYER", "RECT", "END")
+                    or words[0] == "RECT" and (len(words) != 5 or layer is None)):
+                sys.exit(f"FAIL {path} line {number} not understood: {line.strip()}")
+            try:
+                if words[0] == "SIZE":
+                    abstract["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "ORIGIN":
+                    abstract["origin"] = (float(words[1]), float(words[2]))
+                elif words[0] == "RECT":
+                    box = tuple(float(value) for value in words[1:5])
+                    if pin:
+                        pin["shapes"].append((layer, box))
+                    elif in_obstruction:
+                        abstract["obstructions"].append((layer, box))
+            except (IndexError, ValueError):
+                sys.exit(f"FAIL {path} line {number} not understood: {line.strip()}")
+            if words[0] in ("PIN", "PORT", "OBS"):
+                layer = None
+            if words[0] == "PIN":
+                pin = {"name": words[1], "use": "SIGNAL", "shapes": []}
+            elif words[0] == "DIRECTION" and pin:
+                pin["direction"] = words[1].lower()
+            elif words[0] == "USE" and pin:
+                pin["use"] = words[1]
+            elif words[0] == "END" and pin and words[1:] == [pin["name"]]:
+                abstract["pins"][pin["name"]] = pin
+                pin = None
+            elif words[0] == "END" and in_obstruction and len(words) == 1:
+                in_obstruction = False
+            elif words[0] == "OBS":
+                in_obstruction = True
+            elif words[0] == "LAYER":
+                layer = words[1]
+    return abstract
+
+
+abstract = read_abstract(lef_file)
+size = abstract["size"]
+obstructions = abstract["obstructions"]
+lef_pins = {name: pin for name, pin in abstract["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+supplies = {name: pin["use"] for name, pin in abstract["pins"].items() if pin["use"] in ("POWER", "GROUND")}
 if size is None or not lef_pins:
     sys.exit(f"FAIL no SIZE or no signal pin in {lef_file}")
 
@@ -151,7 +176,39 @@ for name, pin in sorted(lef_pins.items()):
             failures.append(f"abstract: pin {name} on {layer} in the corridor or within {clearance} um of it")
 print(f"abstract: {len(obstructions)} obstruction shapes, size {width} x {height} um")
 
-for failure in failures[:20]:
+# REFERENCE ABSTRACT
+# A speed grade must drop into the place of the reference: the same outline, and every pin,
+# supplies included, with the same direction, use and rectangles. Obstructions may differ.
+if arguments.reference:
+    reference = read_abstract(arguments.reference)
+    if reference["size"] is None or not reference["pins"]:
+        sys.exit(f"FAIL no SIZE or no pin in {arguments.reference}")
+    differences = []
+    if abstract["size"] != reference["size"]:
+        differences.append("size {} x {} um, reference {} x {} um".format(*abstract["size"], *reference["size"]))
+    if abstract["origin"] != reference["origin"]:
+        differences.append("origin {} {}, reference {} {}".format(*abstract["origin"], *reference["origin"]))
+    for name in sorted(set(reference["pins"]) - set(abstract["pins"])):
+        differences.append(f"pin {name} of the reference is missing")
+    for name in sorted(set(abstract["pins"]) - set(reference["pins"])):
+        differences.append(f"pin {name} is not in the reference")
+    for name in sorted(set(abstract["pins"]) & set(reference["pins"])):
+        pin, original = abstract["pins"][name], reference["pins"][name]
+        for key in ("direction", "use"):
+            if pin.get(key) != original.get(key):
+                differences.append(f"pin {name} {key} {pin.get(key)}, reference {original.get(key)}")
+        shapes, original_shapes = Counter(pin["shapes"]), Counter(original["shapes"])
+        for layer, box in sorted((shapes - original_shapes).elements()):
+            differences.append(f"pin {name} {layer} rectangle {box} is not in the reference")
+        for layer, box in sorted((original_shapes - shapes).elements()):
+            differences.append(f"pin {name} {layer} rectangle {box} of the reference is missing")
+    failures.extend(f"reference: {difference}" for difference in differences)
+    signal_count = sum(pin["use"] not in ("POWER", "GROUND") for pin in reference["pins"].values())
+    print(f"reference: {signal_count} signal and {len(reference['pins']) - signal_count} supply pins "
+          f"of {arguments.reference}, {len(differences)} difference{'s' * (len(differences) != 1)}")
+
+# Every failure is listed, so that no difference from the reference goes unseen.
+for failure in failures:
     print("FAIL", failure)
 if failures:
     sys.exit(f"abstract check failed: {len(failures)}")

@@ -4,6 +4,15 @@ proc fail {message} {
   incr ::failures
 }
 
+# CLOCK PERIODS
+# The release's clocks and their periods in ps, given by make
+set periods [expr {[info exists ::env(HANDOFF_PERIODS)] ? $::env(HANDOFF_PERIODS) : ""}]
+if {[catch {dict size $periods} count] || $count == 0 || 2 * $count != [llength $periods] ||
+    [lsearch -not -regexp [dict values $periods] {^[1-9][0-9]*$}] >= 0} {
+  puts "FAIL HANDOFF_PERIODS '$periods' is not a list of clocks with periods in ps"
+  exit 1
+}
+
 # EXPECTED PORTS
 set pin_table [open $::env(PIN_FILE)]
 gets $pin_table header
@@ -137,21 +146,27 @@ foreach key [dict get $arc_keys ss] {
     lappend clocks [lindex $key 0]
   }
 }
-set period 1000
-foreach clock [lsort -unique $clocks] {
+if {[lsort [dict keys $periods]] ne [lsort -unique $clocks]} {
+  puts "FAIL the views are clocked by [lsort -unique $clocks], HANDOFF_PERIODS gives [dict keys $periods]"
+  exit 1
+}
+dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }
 set_propagated_clock [all_clocks]
 set checked_inputs {}
 set checked_outputs {}
+set port_clocks {}
 foreach key [dict get $arc_keys ss] {
   lassign $key clock bit role
   if {$role eq "setup" && $bit ni $checked_inputs} {
     set_input_delay 0 -clock $clock -add_delay [get_ports $bit]
     lappend checked_inputs $bit
+    dict set port_clocks $bit $clock
   } elseif {$role eq "Reg Clk to Q" && $bit ni $checked_outputs} {
     set_output_delay 0 -clock $clock -add_delay [get_ports $bit]
     lappend checked_outputs $bit
+    dict set port_clocks $bit $clock
   }
 }
 
@@ -166,7 +181,7 @@ proc port_time {corner side direction bit} {
   }
   set slack [get_property $path slack]
   if {$side eq "max"} {
-    return [expr {$::period - $slack}]
+    return [expr {[dict get $::periods [dict get $::port_clocks $bit]] - $slack}]
   }
   expr {$direction eq "to" ? $slack : -$slack}
 }
@@ -205,6 +220,36 @@ puts [format "compared %d clock-to-output times on %d outputs, highest ff/ss rat
   $compared [llength $checked_outputs] $worst_ratio [llength $checked_inputs]]
 if {$compared == 0} {
   fail "no output compared"
+}
+
+# MINIMUM PERIOD
+# Each view carries the shortest period at which the paths inside the block meet setup. A
+# view of a block that meets only a longer period than the release's fails here.
+foreach clock [dict keys $periods] {
+  if {[list $clock $clock period] ni [dict get $arc_keys ss]} {
+    fail "the views give no minimum period of $clock, so HANDOFF_PERIODS cannot be checked"
+  }
+}
+set check_pattern {Pin: (\S+)\s+([0-9.]+) +period\s+-([0-9.]+) +min period\s+-+\s+(-?[0-9.]+) +slack}
+foreach corner {ss ff} {
+  sta::redirect_string_begin
+  report_check_types -min_period -verbose -corner $corner
+  set worst [sta::redirect_string_end]
+  if {![regexp $check_pattern $worst -> pin period minimum slack]} {
+    fail "no minimum period check at $corner"
+    continue
+  }
+  puts [format "minimum period at %s: %.1f ps at %s, period %.0f ps, slack %.1f ps" $corner $minimum $pin $period $slack]
+  sta::redirect_string_begin
+  report_check_types -min_period -verbose -violators -corner $corner
+  set violators [sta::redirect_string_end]
+  set found [regexp -all -inline $check_pattern $violators]
+  if {[llength $found] != 5 * [regexp -all {VIOLATED} $violators]} {
+    fail "minimum period violations at $corner not understood: $violators"
+  }
+  foreach {-> pin period minimum slack} $found {
+    fail [format "%s needs %.1f ps at %s, above the %.0f ps of HANDOFF_PERIODS" $pin $minimum $corner $period]
+  }
 }
 
 if {$failures > 0} {

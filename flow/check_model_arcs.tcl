@@ -96,6 +96,20 @@ if {$step eq "block"} {
   exit 0
 }
 
+# CLOCK PERIODS
+# The release's clocks and their periods in ps, given by make
+set periods [expr {[info exists ::env(HANDOFF_PERIODS)] ? $::env(HANDOFF_PERIODS) : ""}]
+if {[catch {dict size $periods} count] || $count == 0 || 2 * $count != [llength $periods] ||
+    [lsearch -not -regexp [dict values $periods] {^[1-9][0-9]*$}] >= 0} {
+  puts "FAIL model arcs: HANDOFF_PERIODS '$periods' is not a list of clocks with periods in ps"
+  exit 1
+}
+set arc_clocks [lsort -unique [lmap arc $arcs {lindex $arc 1}]]
+if {[lsort [dict keys $periods]] ne $arc_clocks} {
+  puts "FAIL model arcs: HANDOFF_PERIODS gives [dict keys $periods], the arcs are clocked by $arc_clocks"
+  exit 1
+}
+
 # VIEWS IN A HARNESS
 # Each view in a corner of its own; the harness links the cell of the first. The top's own
 # 5% OCV applies to the view's delay arcs and not to its checks, as in the block, where the
@@ -126,7 +140,7 @@ puts $harness "module pfu_harness ([join $names {, }]);\n[join $declarations \n]
 close $harness
 read_verilog $harness_file
 link_design pfu_harness
-foreach {clock period} {clk 1000 hclk 2500} {
+dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }
 set_propagated_clock [all_clocks]

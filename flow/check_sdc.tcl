@@ -7,10 +7,10 @@ proc fail {message} {
 }
 
 # EXPECTED CLOCKS, MODE AND BUDGETS
-# Periods and budgets in ps, one sample port per interface with its clock and latest delay
+# Periods and budgets in ps, one sample port per interface with its clock and latest delay. The
+# functional periods are the release's, from make.
 set expected [dict get {
   func {
-    clocks {clk 1000 hclk 2500}
     case {scan_en 0 scan_mode 0}
     budgets {
       {input m_axi_rdata[0] clk 550} {output m_axi_araddr[6] clk 500}
@@ -28,6 +28,17 @@ set expected [dict get {
     }
   }
 } $mode]
+set clock_source expected
+if {$mode eq "func"} {
+  set periods [expr {[info exists ::env(HANDOFF_PERIODS)] ? $::env(HANDOFF_PERIODS) : ""}]
+  if {[catch {dict size $periods} count] || $count == 0 || 2 * $count != [llength $periods] ||
+      [lsearch -not -regexp [dict values $periods] {^[1-9][0-9]*$}] >= 0} {
+    puts "FAIL sdc $mode $corner: HANDOFF_PERIODS '$periods' is not a list of clocks with periods in ps"
+    exit 1
+  }
+  dict set expected clocks $periods
+  set clock_source "HANDOFF_PERIODS gives"
+}
 
 # LIBRARIES OF ONE CORNER AND THE NETLIST
 set libraries $::env(PLATFORM_DIR)/lib/NLDM
@@ -96,8 +107,8 @@ foreach clock [all_clocks] {
     fail "clock [get_name $clock] is not propagated"
   }
 }
-if {$clocks ne [dict get $expected clocks]} {
-  fail "clocks $clocks, expected [dict get $expected clocks]"
+if {[lsort -stride 2 $clocks] ne [lsort -stride 2 [dict get $expected clocks]]} {
+  fail "clocks $clocks, $clock_source [dict get $expected clocks]"
 }
 set case {}
 dict for {port value} [dict get $expected case] {

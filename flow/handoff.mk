@@ -58,6 +58,9 @@ $(HANDOFF_DIR)/pfu.spef: $(HANDOFF_DIR)/pfu_ss.lib
 	cp $(HANDOFF_WORK)/pfu_ss.spef $@
 
 # CHECKS
+# Clock periods in ps of the release, which the timing views and constraints must carry
+handoff handoff-bad: export HANDOFF_PERIODS ?= clk 1000 hclk 2500
+
 HANDOFF_CHECK_LIBERTY = SS_LIB=$(1) FF_LIB=$(2) PIN_FILE=$(HANDOFF_DIR)/pfu_pins.csv WORK_DIR=$(3) \
   $(STA) flow/check_liberty.tcl > $(3)/liberty.log 2>&1
 
@@ -97,9 +100,13 @@ $(HANDOFF_WORK)/arcs_block_%.tsv: $(HANDOFF_DIR)/pfu.v $(HANDOFF_DIR)/pfu_%.lib 
 	  SDC_FILE=$(HANDOFF_WORK)/arcs.sdc TABLE_FILE=$@ $(STA) flow/check_model_arcs.tcl > $(HANDOFF_WORK)/arcs_block_$*.log 2>&1 || \
 	  { grep -E 'FAIL|Error' $(HANDOFF_WORK)/arcs_block_$*.log || tail -n 5 $(HANDOFF_WORK)/arcs_block_$*.log; exit 1; }
 
+# A release that must drop into the place of another names that release's abstract here, and
+# its own must then have the same outline and pins.
+HANDOFF_REFERENCE_LEF ?=
+
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_ARC_TABLES)
 	python3 flow/check_abstract.py rtl/pfu.sv $(HANDOFF_DIR)/pfu.lef $(HANDOFF_DIR)/pfu.v $(HANDOFF_DIR)/pfu_pins.csv \
-	  flow/frozen.tcl
+	  flow/frozen.tcl $(if $(HANDOFF_REFERENCE_LEF),--reference $(HANDOFF_REFERENCE_LEF))
 	$(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/pfu_ss.lib,$(HANDOFF_DIR)/pfu_ff.lib,$(HANDOFF_WORK)) || \
 	  { grep -m 20 -E 'FAIL|Error' $(HANDOFF_WORK)/liberty.log; exit 1; }
 	cat $(HANDOFF_WORK)/liberty.log
@@ -114,7 +121,10 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_ARC_TABLES)
 	ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pfu_model_arcs.txt; \
 	test -z "$$failed" || { echo "hand-off checks failed:$$failed"; exit 1; }
 
-# Every check must fail on the bad views made by the edits under tests/cases.
+# Every check must fail on the bad views made by the edits under tests/cases. The comparison with
+# a reference abstract is tried only where one is named. The timing checks must refuse to run
+# without clock periods, or with a clock or a period missing, and the Liberty check must find
+# every clock of the views slower than 1 ps.
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/bad
 
 handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_ARC_TABLES)
@@ -131,6 +141,11 @@ handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_ARC_TABLES)
 	grep -E 'FAIL abstract: .*(missing|keep-out|corridor)' $(HANDOFF_BAD_DIR)/abstract.log
 	@test "$$(grep -cE 'FAIL abstract: .*(missing|keep-out|corridor)' $(HANDOFF_BAD_DIR)/abstract.log)" -eq 3 || \
 	  { echo "expected the missing pin, the closed keep-out and the closed corridor"; exit 1; }
+	$(if $(HANDOFF_REFERENCE_LEF),sed -f tests/cases/abstract_moved.sed $(HANDOFF_DIR)/pfu.lef > $(HANDOFF_BAD_DIR)/pfu_moved.lef)
+	@$(if $(HANDOFF_REFERENCE_LEF),$(call HANDOFF_EXPECT_FAIL,python3 flow/check_abstract.py rtl/pfu.sv \
+	  $(HANDOFF_BAD_DIR)/pfu_moved.lef $(HANDOFF_DIR)/pfu.v $(HANDOFF_DIR)/pfu_pins.csv flow/frozen.tcl \
+	  --reference $(HANDOFF_REFERENCE_LEF),$(HANDOFF_BAD_DIR)/abstract_reference.log,\
+	  'FAIL.reference:.size' 'FAIL.reference:.pin.rs_valid.M4.rectangle.*is.not.in' 'FAIL.reference:.pin.rs_valid.*is.missing'))
 	GDS_FILE=$(HANDOFF_DIR)/pfu.gds BAD_GDS_FILE=$(HANDOFF_BAD_DIR)/pfu.gds $(STREAM_TOOL) tests/cases/gds_bad.py
 	@$(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_GDS,$(HANDOFF_BAD_DIR)/pfu.gds),$(HANDOFF_BAD_DIR)/gds.log,\
 	  'bounding.box' 'pfu_missing_cell.has.no.layout' 'layer.255/0')
@@ -152,3 +167,22 @@ handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_ARC_TABLES)
 	@$(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_ARCS,$(HANDOFF_BAD_DIR)/pfu_ff.lib,$(HANDOFF_BAD_DIR)/pfu_model_arcs.txt),\
 	  $(HANDOFF_BAD_DIR)/model_arcs.log,'rs_data.0..output.latest.at.ff')
 	@! grep -E 'FAIL model arcs: .* at ss ' $(HANDOFF_BAD_DIR)/model_arcs.log
+	@mkdir -p $(HANDOFF_BAD_DIR)/periods
+	@for periods in unset '' 'clk 1000' 'clk 1000 hclk'; do \
+	  if [ "$$periods" = unset ]; then unset HANDOFF_PERIODS; else export HANDOFF_PERIODS="$$periods"; fi; \
+	  echo "HANDOFF_PERIODS '$$periods'"; \
+	  if $(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/pfu_ss.lib,$(HANDOFF_DIR)/pfu_ff.lib,$(HANDOFF_BAD_DIR)/periods); then \
+	    echo "the Liberty check passed with HANDOFF_PERIODS '$$periods'"; exit 1; fi; \
+	  grep -E '^FAIL.*HANDOFF_PERIODS' $(HANDOFF_BAD_DIR)/periods/liberty.log || { tail -n 5 $(HANDOFF_BAD_DIR)/periods/liberty.log; exit 1; }; \
+	  $(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_ARCS,$(HANDOFF_DIR)/pfu_ff.lib,$(HANDOFF_BAD_DIR)/periods/pfu_model_arcs.txt),\
+	    $(HANDOFF_BAD_DIR)/periods/model_arcs.log,'^FAIL.*HANDOFF_PERIODS'); \
+	  $(call HANDOFF_EXPECT_FAIL,$(call HANDOFF_CHECK_SDC,$(HANDOFF_DIR)/pfu_func.sdc,func,ss),$(HANDOFF_BAD_DIR)/periods/sdc.log,\
+	    '^FAIL.*HANDOFF_PERIODS'); \
+	done
+	@export HANDOFF_PERIODS="$$(echo '$(HANDOFF_PERIODS)' | sed -E 's/[0-9]+/1/g')"; \
+	if $(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/pfu_ss.lib,$(HANDOFF_DIR)/pfu_ff.lib,$(HANDOFF_BAD_DIR)/periods); then \
+	  echo "the Liberty check passed with HANDOFF_PERIODS '$$HANDOFF_PERIODS'"; exit 1; fi; \
+	for clock in clk hclk; do \
+	  grep -E "^FAIL u_block/$$clock needs .* at ss, above the 1 ps" $(HANDOFF_BAD_DIR)/periods/liberty.log || \
+	    { echo "not reported: the minimum period of $$clock"; exit 1; }; \
+	done
