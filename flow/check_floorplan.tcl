@@ -445,9 +445,10 @@ proc chain_loads {net} {
   return $found
 }
 
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

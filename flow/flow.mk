@@ -157,3 +157,29 @@ $(PD_DIR)/place.png: $(PD_DIR)/5_place.odb flow/picture.tcl
 $(PD_DIR)/floorplan.png: $(PD_DIR)/1_floorplan.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PD_DIR)/1_floorplan.def IMAGE=$@ \
 	  IMAGE_WIDTH=800 IMAGE_LAYERS="" $(PICTURE_TOOL) flow/picture.tcl > $(PD_DIR)/picture.log 2>&1
+
+# SPARE CELLS
+# Every spare of the table must stand in the routed database as inserted. The check must fail
+# on a copy with one gate moved into the keep-out, one flop deleted and one input untied, and
+# on a table with one spare moved into the keep-out.
+.PHONY: check-spares check-spares-bad
+
+SPARE_DB ?= $(PD_DIR)/8_final.odb
+
+check-spares: $(SPARE_DB)
+	DESIGN_DB=$< $(PNR) flow/check_spares.tcl > $(PD_DIR)/check_spares.log 2>&1 || \
+	  { grep -E '^spare' $(PD_DIR)/check_spares.log | tail -n 20; exit 1; }
+	tail -n 1 $(PD_DIR)/check_spares.log
+
+check-spares-bad: $(SPARE_DB)
+	DESIGN_DB=$< BAD_DB=$(PD_DIR)/spares_bad.odb $(PNR) tests/cases/spares_bad.tcl > $(PD_DIR)/spares_bad.log 2>&1 || \
+	  { tail -n 20 $(PD_DIR)/spares_bad.log; exit 1; }
+	@if DESIGN_DB=$(PD_DIR)/spares_bad.odb $(PNR) flow/check_spares.tcl > $(PD_DIR)/check_spares_bad.log 2>&1; then \
+	  echo "spare check passed a spoiled database"; exit 1; fi
+	@for fault in 'spare_g07_nand2_0: stands in the keep-out' 'spare_g12_sdfh_1: missing' 'spare_g20_aoi21_0: input A1 open'; do \
+	  grep -q "^spare $$fault" $(PD_DIR)/check_spares_bad.log || { echo "not reported: $$fault"; exit 1; }; done
+	grep -E '^spare' $(PD_DIR)/check_spares_bad.log
+	sed -f tests/cases/spares_table_bad.sed flow/spares.csv > $(PD_DIR)/spares_bad.csv
+	@if DESIGN_DB=$< SPARE_TABLE=$(PD_DIR)/spares_bad.csv $(PNR) flow/check_spares.tcl > $(PD_DIR)/check_spares_table_bad.log 2>&1; then \
+	  echo "spare check passed a table with a spare in the keep-out"; exit 1; fi
+	grep -E '^spare spare_g21_nor2_0: the table puts group g21 in the keep-out$$' $(PD_DIR)/check_spares_table_bad.log

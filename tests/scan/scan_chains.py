@@ -21,7 +21,7 @@ def read_netlist(path):
         if cell in ("module", "input", "output", "wire", "assign"):
             continue
         pins = dict(PIN.findall(body))
-        if cell.startswith("SDFH"):
+        if cell.startswith("SDFH") and not name.startswith("spare_"):
             flop_count += 1
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
