@@ -2,7 +2,7 @@ Release 1.1 run: SIGNOFF PASS under the release bars at both levels
 ===================================================================
 
 ``make release THREADS=8 MUTANT_JOBS=12`` at commit 4a85abb, in a fresh clone
-at /work/release-1.1 with the locked limits beside it, an empty build folder
+with the locked limits beside it, an empty build folder
 and an empty HOME, rebuilt release 1.0 from synthesis to GDS with its
 hand-off views and own checks, ran the sign-off command on ``pfu`` with
 ``--release``, then made ECO 1 on that database, ran its own checks, the 1.1
