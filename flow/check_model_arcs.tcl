@@ -8,9 +8,19 @@ proc fail {message} {
 # Port, clock, kind. Inputs give setup and hold at the port, outputs the latest and earliest
 # clock-to-output, all against the clock at its port with no external delay or uncertainty.
 set arcs {
+  {m_axi_arready clk input}
   {m_axi_rdata[0] clk input}
   {m_axi_rvalid clk input}
+  {m_axi_rlast clk input}
+  {m_axi_rid[0] clk input}
+  {m_axi_rresp[1] clk input}
+  {tc_valid clk input}
   {tc_data[0] clk input}
+  {rs_ready clk input}
+  {m_axi_arvalid clk output}
+  {m_axi_araddr[31] clk output}
+  {m_axi_rready clk output}
+  {tc_ready clk output}
   {rs_data[0] clk output}
   {rs_data[543] clk output}
   {rs_valid clk output}

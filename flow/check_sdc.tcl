@@ -152,7 +152,16 @@ proc listed {option} {
     set name
   }
 }
-set bounded [lmap {match port} [regexp -all -inline {set_max_delay[^\n]*-from \[get_ports \{([^\}]+)\}\]} $text] {set port}]
+# The writer may merge a port with cells of the same bound into one -from list.
+set bounded {}
+foreach line [split $text \n] {
+  if {[regexp {^set_max_delay .*-from (.*)$} $line -> sources]} {
+    regsub { -to .*$} $sources {} sources
+    foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $sources] {
+      lappend bounded $port
+    }
+  }
+}
 foreach port [listed -no_input_delay] {
   if {$port ni $bounded} {
     fail "input $port has no delay and no bound"
