@@ -99,3 +99,40 @@ xcheck-bad:
 	  echo "the reset check passed an RTL without the reset of m_axi_arvalid"; exit 1; fi
 	grep -E '^(samples|ERROR)|unknown' $(XCHECK_BAD_DIR)/xcheck.log | head -n 6
 	grep -q '^m_axi_arvalid unknown' $(XCHECK_BAD_DIR)/xcheck.log
+
+# TILE QUEUE READY
+# The list walker alone, with tc_ready checked in every cycle against the bench's own count of
+# held tiles.
+WALKER_DIR := $(BUILD)/walker_ready
+WALKER_RTL := $(filter rtl/pfu_pkg.sv rtl/pfu_list_walker.sv,$(RTL_FILES))
+WALKER_TB := tests/walker/pfu_walker_ready_tb.sv
+
+.PHONY: walker-ready walker-ready-bad
+
+walker-ready:
+	@test "$(WALKER_RTL)" = "rtl/pfu_pkg.sv rtl/pfu_list_walker.sv" || \
+	  { echo "rtl/pfu.f does not list the package and the walker"; exit 1; }
+	@mkdir -p $(WALKER_DIR)
+	printf '%s\n' $(WALKER_RTL) $(WALKER_TB) > $(WALKER_DIR)/files.f
+	@start=$$(date +%s%N); \
+	$(call sim_rtl,$(WALKER_DIR)/files.f,pfu_walker_ready_tb,$(WALKER_DIR)/walker.log,); \
+	status=$$?; \
+	echo "walker: exit $$status, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	grep -E '^(tiles|queue|WALKER)|tc_ready|slot|release' $(WALKER_DIR)/walker.log | head -n 12; \
+	if [ $$status -ne 0 ] || ! grep -q '^WALKER READY PASS' $(WALKER_DIR)/walker.log; then exit 1; fi
+
+# A walker that does not count a release in the next occupancy must fail: with a full queue,
+# tc_ready then rises a cycle late. The edit takes the 1.0 sum or the 1.2 select of the count.
+WALKER_BAD_DIR := $(BUILD)/walker_ready_bad
+
+walker-ready-bad:
+	rm -rf $(WALKER_BAD_DIR)
+	mkdir -p $(WALKER_BAD_DIR)
+	sed -f tests/cases/walker_release_not_counted.sed rtl/pfu_list_walker.sv > $(WALKER_BAD_DIR)/pfu_list_walker.sv
+	@test "$$(diff rtl/pfu_list_walker.sv $(WALKER_BAD_DIR)/pfu_list_walker.sv | grep -c '^>')" -eq 1 || \
+	  { echo "the edit does not apply to exactly one line"; exit 1; }
+	printf '%s\n' rtl/pfu_pkg.sv $(WALKER_BAD_DIR)/pfu_list_walker.sv $(WALKER_TB) > $(WALKER_BAD_DIR)/files.f
+	@if $(call sim_rtl,$(WALKER_BAD_DIR)/files.f,pfu_walker_ready_tb,$(WALKER_BAD_DIR)/walker.log,); then \
+	  echo "the ready check passed a walker that does not count a release"; exit 1; fi
+	grep -E '^(tiles|queue|WALKER)|tc_ready|slot|release' $(WALKER_BAD_DIR)/walker.log | head -n 8
+	grep -q '^tc_ready 0, expected 1 with 7 tiles held' $(WALKER_BAD_DIR)/walker.log
