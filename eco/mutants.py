@@ -104,6 +104,16 @@ def read_list(path, tree, base):
     return mutants
 
 
+def period_text(text):
+    try:
+        period = float(text)
+    except ValueError:
+        period = 0.0
+    if not period > 0.0:
+        raise ListError(f"the period {text} is not a positive number of ns")
+    return text
+
+
 def make_settings(tree):
     targets = [f"mutants-print-{name}" for name in MAKE_VARIABLES]
     command = ["make", "-C", tree, "--no-print-directory", "-s", "--eval", "mutants-print-%: ; @echo $($*)"]
@@ -167,6 +177,7 @@ def main():
     parser.add_argument("--base", help="folder with the RTL before the change (default: git HEAD's rtl/)")
     parser.add_argument("--runs", help="runs separated by spaces, written as in BENCH_RUNS (default: every run)")
     parser.add_argument("--all-runs", action="store_true", help="go on after the first failing run")
+    parser.add_argument("--period", help="clk period of every run in ns (default: the bench's BENCH_PERIOD_NS)")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -175,6 +186,8 @@ def main():
     try:
         mutants = read_list(arguments.list, tree, arguments.base)
         settings = make_settings(tree)
+        if arguments.period is not None:
+            settings["BENCH_PERIOD_NS"] = period_text(arguments.period)
     except (ListError, OSError) as error:
         for message in str(error).splitlines():
             print(f"FAIL: {message}")
@@ -246,7 +259,8 @@ def main():
         print(f"{index:3d}  {mutant['label']:<{width}}  {place:<20}  {text}")
     print(f"{len(mutants)} mutants: {counts['caught']} caught, {counts['survived']} survived, "
           f"{counts['listed']} listed survivors, {counts['stale']} listed but caught, "
-          f"{counts['not run']} not run; runs {' '.join(runs)}")
+          f"{counts['not run']} not run; runs {' '.join(runs)}"
+          + (f" at {settings['BENCH_PERIOD_NS']} ns" if arguments.period is not None else ""))
     failed = counts["survived"] + counts["stale"] + counts["not run"]
     return 0 if reference_ok and failed == 0 else 1
 
