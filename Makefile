@@ -74,14 +74,18 @@ ci:
 	$(MAKE) xcheck-bad
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-bad
+	$(MAKE) walker-ready
+	$(MAKE) walker-ready-bad
 	$(MAKE) equiv EQUIV_NETLIST=$(PD_DIR)/5_place.v
 	$(MAKE) early
 	$(MAKE) eco-ci
+	$(MAKE) speed-ci
 	@echo "ci: all stages passed"
 
 # FULL SIGN-OFF
 # Rebuilds the block to GDS and its hand-off views, runs the project's own checks on the routed
-# design with their bad inputs, then the sign-off command on everything. `make release` is the
+# design with their bad inputs, then the sign-off command on everything: release 1.0, ECO 1 on
+# its database (release 1.1) and the 1.1 GHz layout (release 1.2). `make release` is the
 # same run under the release bars. Both compare the figures with runs/signoff.csv, which a run
 # of its own writes: make signoff SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
@@ -104,6 +108,10 @@ signoff:
 	$(MAKE) eco-bench
 	$(MAKE) eco-mutants
 	$(SIGNOFF) run signoff/pfu_eco1.toml --out $(BUILD)/signoff/pfu_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) speed-checks
+	$(MAKE) speed-bench
+	$(MAKE) speed-mutants
+	$(SIGNOFF) run signoff/pfu_1g1.toml --out $(BUILD)/signoff/pfu_1g1 -j $(THREADS) $(SIGNOFF_FLAGS)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -433,3 +433,122 @@ RTL was written.
      - The ``ahb`` run takes the clear cases, one for each row of the Error
        count clear table.
      - ``+test=ahb``
+
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+The plan of the 1.1 GHz grade (doc/speed_1g1.rst, as committed with run 11)
+and the 1.1 specification were read before any 1.2 RTL, by a reviewer who had
+only the requirements, the specification and the plan. The reviewer worked
+through ordinary operation, the limits, errors, resets and pass changes, and
+the budgets. Findings s1 and s3 concern the carry-save rebase, which run 12
+later dropped at placement, so their fixes lapsed with it. Serious findings
+have a bench run or a layout run that fails without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - s1
+     - Adding only the low half of the carry-save pair in stage 1 puts a
+       half-width carry-propagate adder behind the full-adder tree, so
+       stage 1 gets deeper, not shallower.
+     - serious
+     - Register the whole sum and carry words (15 more flops) and add them
+       in stage 2. Lapsed: the carry-save rebase was dropped.
+     - run 12, attempt A (the whole pair registered), which failed at
+       placement for another cause
+   * - s2
+     - At 909 ps the 200 ns list latency of the fabric is 220 cycles. With
+       32-ID tiles the fill pipeline then gives about 992 setups per 1000
+       cycles, not 1,000.
+     - serious
+     - The design point is stated in nanoseconds: full rate up to 182 ns
+       (200 cycles) of list latency for 32-ID tiles, or tiles of at least
+       35 IDs at 200 ns.
+     - ``+test=workload`` at 0.909 ns (200 cycles, 1,000 setups per 1,000
+       cycles). The locked bench has no latency argument, so the 220-cycle
+       point is by arithmetic only.
+   * - s3
+     - The two rebase stages are clocked through separate clock gates, 41 ps
+       apart in the 1.0 tree, which the carry-save budget did not count.
+     - medium
+     - With the 1.1 rebase kept, the tree's skew bound and the repair after
+       it take the skew. Sign-off times the gated clocks.
+     - sign-off slack of ``pfu_1g1``
+   * - s4
+     - A placement target of -45 ps overall lets one class fail by the whole
+       margin while the tree and wires still cost more.
+     - medium
+     - Placement aims at no failing endpoint in any class, with the 45 ps
+       as the most that the tree may take back.
+     - run 12 (no failing endpoint after setup repair)
+   * - s5
+     - The fill SRAM address is muxed from three users with a select formed
+       in the same cycle, and pays the SRAMs' 30 ps clock lead.
+     - medium
+     - Judged after the tree. A registered select or beat priority is the
+       fix if it fails; removing the lead would cost hold buffers.
+     - run 12 (+85.7 ps placed), sign-off slack of ``pfu_1g1``
+   * - s6
+     - At ``NUM_MAD`` = 5 the single multiply-add path of each pair is not
+       changed by the plan and is hardened only at 10.
+     - minor
+     - Stated in the release notes. The bench runs at ``NUM_MAD`` = 5 at
+       0.909 ns check function only.
+     - ``make speed-bench``
+   * - s7
+     - The input budgets at 909 ps were not derived: about
+       (909 - 550 - 30 - 25) / 1.05 = 289 ps for AXI inputs and 432 ps for
+       the tile command and ``rs_ready``.
+     - medium
+     - The input slots load while ready is high, so ``m_axi_rvalid`` and
+       ``tc_valid`` drive only the pointer and count flops.
+     - sign-off slack of ``pfu_1g1``, ports class of run 12
+   * - s8
+     - The plan had no hand-off section: views at the new period, insertion
+       delay per corner, power and drop.
+     - medium
+     - Hand-off views at 909 ps with their checks, and the integration
+       notes give the top's changes.
+     - ``make speed-checks``, doc/integration.rst
+   * - s9
+     - SLVT was to be reported only at the end.
+     - minor
+     - The SLVT share is reported at placement, after the tree and after
+       routing.
+     - run 12, run 13
+   * - s10
+     - About 1 % of spares adds some 0.2 points of utilization against a
+       ceiling of 56 % that 1.0 reached within 0.5 points.
+     - medium
+     - The spares are counted in the floorplan check, and the routed figure
+       is recorded.
+     - floorplan check of ``pfu_1g1``
+   * - s11
+     - The third-stage argument must still hold: no fourth output buffer
+       entry is needed for two stages, and the chains must stay under 800.
+     - minor
+     - The two-stage rebase stays, with 9,082 scan flops in chains of at
+       most 757.
+     - floorplan check (chain lengths)
+   * - s12
+     - The rebased widths (34 and 42 bits) must hold at the extremes of the
+       coefficients, such as an edge constant of 0xEF90_0000_0000 or a
+       plane constant of 0xF_E810_0000_0000.
+     - minor
+     - The 1.1 rebase and its widths are unchanged.
+     - bench runs ``review`` and ``random``, as for 1.0
+   * - s13
+     - Slots that load while ready is high take whatever the port holds
+       while valid is low, which may be X at the top.
+     - medium
+     - The four-state reset check drives X on ``m_axi_rdata``, ``m_axi_rid``,
+       ``m_axi_rlast`` and ``tc_data`` while their valid bit is low and
+       requires known outputs.
+     - ``make xcheck`` in the 1.2 copy
