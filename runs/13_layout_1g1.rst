@@ -55,12 +55,26 @@ Figures
      - 1
      - 0
 
+On the third layout, ``signoff run signoff/pfu_1g1.toml --record`` (8 jobs,
+13 minutes) ended in SIGNOFF PASS with 29 checks passed and wrote the
+figures of ``pfu_1g1`` to runs/signoff.csv. In its own timing setup is
++42.4 ps at SS, +128.9 at TT and +171.2 at FF, and hold +10.7 ps at FF and
++29.9 at SS. Power at the workload is 67.5 mW (estimate), and the static drop
+1.68 % on VDD and 1.28 % on VSS. The port registers of ``clk`` sit at a mean of
+245.9 ps at SS, within 10.3 ps of it. Coverage is 99.57 % of lines and
+99.70 % of branches: the one branch missed is the head of the retire queue
+loaded from an arriving result while the head issues and the queue is empty
+(rtl/pfu_retire.sv, unchanged since 1.0). Release 1.1's coverage, with the
+same bench at 1.0 ns (run 10_release_1_1, 100 % of lines and branches), held
+it, so the shorter period moves the bench's
+events against each other and the case no longer arises. The mutant draw caught 29 of 30 and 19 of 20.
+
 On the first layout, the sign-off command's layout, logic and timing checks
 (``--only``, 22 checks) all passed, antenna being not applicable, with setup
 +28.6 ps and hold +5.8 ps in its own timing, 67.6 mW, and ``frozen`` passing
 on ports, pins, pin order and outline against the routed 1.0 DEF. A whole
 sign-off run with ``--record`` on the second layout also ended in SIGNOFF
-PASS. The third layout's figures are those of the release run.
+PASS.
 
 Findings
 --------
@@ -109,5 +123,8 @@ Paths read
   rule, placed the same netlist at 54.91 % and needed less repair after the
   tree.
 
-Not checked in this run: power, drop and the views of the third layout,
-which the release run measures.
+The project's own checks (``make speed-checks``) passed on the third layout
+and failed on each bad input: floorplan and pins against the table,
+bit-slice columns (0 off), four-state reset, scan shift, the walker's ready,
+the spares (468 found) and every hand-off view, with the abstract equal to
+release 1.0's (0 differences) and the views at most 0.1 ps optimistic.
