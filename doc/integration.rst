@@ -586,3 +586,39 @@ next error needs no delay of its own. Error beats that arrive in the few cycles
 before the clear reaches the core are cleared with the rest, so the driver
 clears while no read that may fail is outstanding, or accepts that loss.
 Release 1.0 ignores the write, and there only a core reset clears the count.
+
+
+Release 1.2 at 1.1 GHz
+----------------------
+
+Release 1.2 (``pfu_1g1``) drops into the place of release 1.0. Its abstract
+has the same size, origin and pins, every pin with the same direction, use
+and rectangle, and its pin file is the same, so a top floorplanned for 1.0
+takes it without a change of floorplan, keep-out or corridor. The hand-off
+check compares the abstract with 1.0's and fails on any difference
+(``make speed-checks`` writes and checks the views in build/1g1/handoff).
+
+What the top changes:
+
+* Clocks. ``clk`` runs at 1.1 GHz (909 ps). ``hclk`` stays at 400 MHz and
+  ``shift`` at 100 MHz, and the block's crossings need no phase relation, as
+  before.
+* Timing views. The 1.2 Liberty views, netlist, SPEF and SDCs replace 1.0's.
+  The port budgets are those of 1.0 in picoseconds, and they are now a
+  larger share of the period, so the top's own wires to the fabric, the
+  tiling engine and the rasterizer have the same time in picoseconds as
+  before and less slack in cycles. The port registers of ``clk`` sit at a
+  mean of 245.9 ps at SS, within 10.3 ps of it, against about 248 ps in 1.0,
+  so a top balanced for 1.0 stays balanced to within a few picoseconds; it
+  should still balance against the 1.2 views.
+* Power. Each instance draws about 67.5 mW at the workload (estimate, run
+  13), 7 mW more than 1.0, so the four take about 0.27 W. The block's own
+  static drop is 1.68 % on the worst rail, which leaves the top 1.32 % per
+  rail (9.2 mV at 0.7 V) down to the block's straps.
+* List latency. Full rate on hits needs list reads back within 182 ns for
+  32-ID tiles, or tiles of at least 35 IDs at 200 ns (specification of the
+  1.2 copy, Release 1.2).
+
+Nothing changes in the resets, the scan connection (twelve chains, now of at
+most 757 flops), the software rules or the AHB map. The spare cells are inside
+the block and do not show in the abstract.

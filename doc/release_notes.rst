@@ -1,6 +1,168 @@
 Inishbofin-PFU release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 GHz speed grade of the parameter fetch unit, level
+``pfu_1g1``, for a GPU whose raster pipes run at 1.1 GHz. It has the function
+of release 1.1, the error count clear included, and drops into the place of
+release 1.0: the outline, keep-out, corridor, pins, pin order and abstract are
+1.0's. It is a new layout, not an ECO. doc/speed_1g1.rst is the plan and its
+measured costs, doc/design_review.rst holds the fresh review of the plan, and
+runs 11 to 13 record the baseline, the RTL trials and the layouts. The
+release is commit 0f5b2bd and its release run 14_release_1_2
+(runs/14_release_1_2.rst), which rebuilt releases 1.0 and 1.1 as well and
+signed off all three.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``clk`` is 909 ps in ``func``, and so is every bound of one core period.
+  The port budgets, ``hclk``, ``shift``, the corner, the derates and the
+  uncertainties are unchanged.
+* The R input buffer and the tile queue load their free slot in every cycle
+  with ready high, and their counts step by a select, so the valid bits
+  drive a few flops. The walker's segment step forms both outcomes beside
+  its compare. The rebase is 1.1's, closed by setup repair at placement.
+* Every pin is FIXED from flow/pins.csv, 26 groups of spare cells (416 spares,
+  1 % of the placed cells) stand over the logic and between the bit-slice
+  columns, and a timing ECO stage on the routed database mends what the flow
+  leaves.
+* ``tc_ready`` timing is now stated in the interface and checked by a unit
+  test of the list walker.
+
+Hit latency, throughput and the software rules are as in 1.1: the pipeline
+keeps its stages, so a hit reaches the rasterizer port 7 cycles after its
+lookup starts (the bench holds every run to the bound of 9), and hits run at
+1000 setups per 1000 cycles in the workload run. List latency counts in time: full
+rate holds up to 182 ns (200 cycles) for 32-ID tiles, and at 200 ns for
+tiles of at least 35 IDs.
+
+Delivered
+~~~~~~~~~
+
+``make speed-checks`` writes the views from the 1.2 database into
+build/1g1/handoff and checks each one at 909 ps, the abstract against
+release 1.0's as well. Sizes are those of run 13, whose layout run 14 rebuilt
+byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - view
+     - bytes
+     - content
+   * - ``pfu.gds``
+     - 89,086,478
+     - final layout, SRAMs as black boxes
+   * - ``pfu.lef``
+     - 1,726,775
+     - abstract with the outline and pins of 1.0, keep-out and corridor open
+       on M1 to M4
+   * - ``pfu_ss.lib``
+     - 2,840,398
+     - timing view at SS (0.63 V, 100 C), 909 ps
+   * - ``pfu_ff.lib``
+     - 2,693,688
+     - timing view at FF (0.77 V, 0 C)
+   * - ``pfu.v``
+     - 20,055,590
+     - routed netlist with scan chains and spare cells
+   * - ``pfu.spef``
+     - 64,299,990
+     - parasitics, valid at both corners
+   * - ``pfu_func.sdc``
+     - 433,282
+     - constraints of the functional mode at 909 ps
+   * - ``pfu_shift.sdc``
+     - 433,223
+     - constraints of scan shift
+   * - ``pfu_pins.csv``
+     - 38,910
+     - pin order and positions, 1,039 signal pins, as in 1.0
+   * - ``pfu_model_arcs.txt``
+     - 3,902
+     - port arcs of the timing views against the block's own timing
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (sign-off command, run 14_release_1_2)
+     - 1.1
+     - 1.2
+   * - ``clk`` period
+     - 1,000 ps
+     - 909 ps
+   * - setup slack at SS / TT / FF, ps
+     - +22.7 / +149.6 / +213.4
+     - +42.4 / +128.9 / +171.2
+   * - hold slack at FF / SS, ps
+     - +10.3 / +35.5
+     - +10.7 / +29.9
+   * - placed cells, synthesized cells
+     - 40,886, 33,247
+     - 41,147, 33,578
+   * - utilization of the core less keep-out and corridor (own check)
+     - 55.7 %
+     - 55.79 %
+   * - SLVT share (own check)
+     - 3.6 %
+     - 5.20 %
+   * - ``clk`` at the port registers, SS: mean, spread (own figure 115 to
+       271 ps over all sinks, SRAMs included)
+     - about 248 ps (run 08)
+     - 245.9 ps, 10.3 ps
+   * - power at the workload (estimate)
+     - 60.4 mW
+     - 67.5 mW
+   * - static IR drop of the block, worst rail (estimate)
+     - 1.23 %
+     - 1.68 %
+   * - scan chains
+     - 766 and 11 of 756
+     - 757 (chain 0 with the lockup latch) and 755 to 757
+   * - coverage, lines and branches
+     - 100 %, 100 %
+     - 99.57 %, 99.70 %
+   * - DRC markers judged, router violations, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.1 stand. Further:
+
+- The static IR figure rises with the power, to 1.68 % of the block's own
+  share, so the top keeps 1.32 % per rail for its grid, against 1.77 % for
+  1.0.
+- The locked bench does not reach one branch of the retire unit at 909 ps
+  (the head loaded from an arriving result while it issues with the queue
+  empty), though it does at 1.0 ns. The unit is unchanged since 1.0.
+- Of the 28 drawn mutants of the changed lines, 21 are caught and 7 survive
+  as listed in speed/pfu_1g1_mutants.txt. Six are equivalent at the ports.
+  The seventh, a release not counted in the tile queue's next occupancy,
+  raises ``tc_ready`` one cycle late after a full queue, which the setup bench
+  does not time. The walker's unit test (``make walker-ready``) catches it.
+- The carry-save rebase of the plan was dropped at placement (run 12), so the
+  rebase stage 1 stays the closest register-to-register class (+27 to +37 ps
+  in the three layouts of run 13).
+- At ``NUM_MAD`` = 5 the 1.2 RTL passes the bench at 909 ps, but only
+  ``NUM_MAD`` = 10 is hardened and timed.
+- The first layout's views were 8.4 ps optimistic at ``m_axi_rvalid``, where
+  the worst path ran through the adder of the slot count, and the select
+  counts mended it. The cause inside the view writer was not found. The
+  model arc check now samples every handshake port of the three interfaces,
+  and a data bit whose worst path took such an adder would show only where
+  it is sampled.
+
+
 Release 1.1
 -----------
 

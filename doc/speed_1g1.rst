@@ -226,6 +226,41 @@ Flow
   from which the final stage writes the GDS and views. With nothing failing
   it copies the routed database unchanged.
 
+Results
+-------
+
+Run 13's third layout, signed off with ``--record`` and rebuilt by the
+release run 14_release_1_2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - 1.2 at 909 ps
+   * - setup slack at SS / TT / FF (sign-off)
+     - +42.4 / +128.9 / +171.2 ps
+   * - hold slack at FF / SS (sign-off)
+     - +10.7 / +29.9 ps
+   * - placed timing at SS before the tree (own report)
+     - +25.1 ps, no failing endpoint
+   * - utilization of the core less keep-out and corridor, routed
+     - 55.79 % (54.91 % placed)
+   * - SLVT share, routed
+     - 5.20 %
+   * - ``clk`` latency at SS (own report), all sinks
+     - 115 ps (SRAMs, clocked ahead) to 271 ps
+   * - ``clk`` at the port registers at SS (sign-off)
+     - mean 245.9 ps, spread 10.3 ps
+   * - power at the workload (estimate)
+     - 67.5 mW
+   * - static IR drop, worst rail (estimate)
+     - 1.68 % (VDD)
+   * - spare cells
+     - 416 and 52 tie cells in 26 groups, all in place after routing
+   * - timing ECO stage
+     - one driver resized for a slew limit, two nets rerouted
+
 Releases side by side
 ---------------------
 

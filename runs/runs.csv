@@ -12,3 +12,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cor
 11_baseline_1g1,2026-12-23,4845fce,placement (1.1 RTL at 909 ps) and timing of the routed 1.0 database at 909 ps,-70.6 / -76.5 (routed 1.0),-634,+13.7 (ideal clocks),,,28464,39790,rebase stage 1 -31.6 (47 endpoints); lockup latch crossing -70.6; routed 1.0: ports -68.4 rebase -76.5 walker -53.8 fill address -26.0
 12_rebase_trials_1g1,2026-12-23,b2f7a4c,placement (three forms of the 1.2 rebase at 909 ps),+29.3 (C) / -25.0 (B) / -123.7 (A),0 (C),+10.1 (ideal clocks),,,28464,40166,carry-save rebase dropped (A FAx1 chains; B +5085 cells at 57.09%); C keeps the 1.1 rebase with setup repair at placement
 13_layout_1g1,2026-12-23,b2f7a4c,GDS and sign-off of pfu_1g1 (SIGNOFF PASS with --record),+42.4,0,+10.7 (FF),0,0,28464,41147,three layouts: view optimism on rvalid and tc_valid fixed by select counts; bit-slice tie rule; ECO driver resize for one slew; utilization 55.79%; SLVT 5.20%; 67.5 mW; IR 1.68%
+14_release_1_2,2026-12-23,0f5b2bd,GDS and sign-off of all three levels (SIGNOFF PASS under --release),+42.4 (1.2) / +22.7 (1.1) / +23.0 (1.0),0,+10.7 (FF),0,0,28464,41147,make release from a clean clone beside the locked limits; lock and record pass; own checks and bad inputs pass; 1.0 DEF byte-identical; 102 minutes
