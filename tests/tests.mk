@@ -59,14 +59,19 @@ scan-sim-bad: $(SCAN_DIR)/chains.args $(CELL_SIM_MODELS)
 # RESET
 # The RTL and the synthesized netlist start unknown, go through both resets and then each alone.
 # Idle data inputs are 0 in one run and unknown in the other.
-XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_RUNS := rtl:0 rtl:x netlist:0 netlist:x
 
-xcheck: $(SYNTH_NETLIST) $(CELL_SIM_MODELS)
+# An ECO that rewires the routed netlist passes that netlist instead, with probes of its new nets.
+# The probes are compiled into the netlist runs only, and each must print its own PROBE PASS.
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_PROBES ?=
+
+xcheck: $(XCHECK_NETLIST) $(CELL_SIM_MODELS)
 	@mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) tests/xcheck/pfu_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
-	printf '%s\n' $(CELL_SIM_MODELS) $(RAM_SIM_MODELS) $(SYNTH_NETLIST) tests/xcheck/pfu_xcheck_tb.sv \
-	  > $(XCHECK_DIR)/netlist.f
+	printf '%s\n' $(CELL_SIM_MODELS) $(RAM_SIM_MODELS) $(XCHECK_NETLIST) tests/xcheck/pfu_xcheck_tb.sv \
+	  $(XCHECK_PROBES) > $(XCHECK_DIR)/netlist.f
 	@for run in $(XCHECK_RUNS); do \
 	  design=$${run%:*}; \
 	  idle=$${run#*:}; \
@@ -79,8 +84,10 @@ xcheck: $(SYNTH_NETLIST) $(CELL_SIM_MODELS)
 	  fi; \
 	  status=$$?; \
 	  echo "$$design, idle data $$idle: exit $$status, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
-	  grep -E '^(samples|XCHECK|ERROR)|unknown|idle in reset|never|still' $$log | head -n 12; \
+	  grep -E '^(samples|XCHECK|ERROR|PROBE)|unknown|idle in reset|never|still' $$log | head -n 12; \
 	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $$log || grep -q '^ERROR' $$log; then exit 1; fi; \
+	  if [ $$design = netlist ] && [ "$$(grep -c '^PROBE PASS' $$log)" -ne $(words $(XCHECK_PROBES)) ]; then \
+	    grep -E '^PROBE' $$log; echo "expected $(words $(XCHECK_PROBES)) PROBE PASS lines"; exit 1; fi; \
 	done
 
 # A copy of the RTL whose m_axi_arvalid keeps its value in reset must fail.
