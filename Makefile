@@ -45,6 +45,9 @@ docs:
 # RELEASE 1.2 AT 1.1 GHZ
 -include speed/speed.mk
 
+# RELEASE 1.3: METAL-ONLY ECO 2
+-include eco/eco2.mk
+
 # SIGN-OFF
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pfu.toml
@@ -80,12 +83,14 @@ ci:
 	$(MAKE) early
 	$(MAKE) eco-ci
 	$(MAKE) speed-ci
+	$(MAKE) eco2-ci
 	@echo "ci: all stages passed"
 
 # FULL SIGN-OFF
 # Rebuilds the block to GDS and its hand-off views, runs the project's own checks on the routed
 # design with their bad inputs, then the sign-off command on everything: release 1.0, ECO 1 on
-# its database (release 1.1) and the 1.1 GHz layout (release 1.2). `make release` is the
+# its database (release 1.1), the 1.1 GHz layout (release 1.2) and ECO 2 on its database
+# (release 1.3). `make release` is the
 # same run under the release bars. Both compare the figures with runs/signoff.csv, which a run
 # of its own writes: make signoff SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
@@ -112,6 +117,11 @@ signoff:
 	$(MAKE) speed-bench
 	$(MAKE) speed-mutants
 	$(SIGNOFF) run signoff/pfu_1g1.toml --out $(BUILD)/signoff/pfu_1g1 -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco2-checks
+	$(MAKE) eco2-saturation
+	$(MAKE) eco2-bench
+	$(MAKE) eco2-mutants
+	$(SIGNOFF) run signoff/pfu_1g1_eco2.toml --out $(BUILD)/signoff/pfu_1g1_eco2 -j $(THREADS) $(SIGNOFF_FLAGS)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -178,6 +178,7 @@ def main():
     parser.add_argument("--runs", help="runs separated by spaces, written as in BENCH_RUNS (default: every run)")
     parser.add_argument("--all-runs", action="store_true", help="go on after the first failing run")
     parser.add_argument("--period", help="clk period of every run in ns (default: the bench's BENCH_PERIOD_NS)")
+    parser.add_argument("--files", help="bench files added to BENCH_FILES, separated by spaces")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -188,6 +189,8 @@ def main():
         settings = make_settings(tree)
         if arguments.period is not None:
             settings["BENCH_PERIOD_NS"] = period_text(arguments.period)
+        if arguments.files:
+            settings["BENCH_FILES"] += " " + arguments.files
     except (ListError, OSError) as error:
         for message in str(error).splitlines():
             print(f"FAIL: {message}")
