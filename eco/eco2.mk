@@ -227,7 +227,7 @@ eco2-route-bad: eco2
 	grep 'NOT TOUCHED' $(ECO2_DIR)/route_bad/route_diff.log
 	rm -f $(ECO2_DIR)/route_bad/8_final.def
 
-eco2-checks: release-defs eco2
+eco2-checks: release-defs eco2 $(ECO2_PD)/eco2.png
 	$(MAKE) eco2-spares-table
 	$(ECO2_MAKE) check-floorplan CHECK_DB=$(ECO2_BUILD)/pd/8_final.odb $(ECO2_KEEP)
 	$(MAKE) eco2-xcheck
@@ -246,3 +246,17 @@ eco2-checks: release-defs eco2
 	$(MAKE) eco2-netlist-bad
 	$(MAKE) eco2-masks
 	$(MAKE) eco2-masks-bad
+
+# PICTURE
+# The ECO database around group g10, with the used spares and the touched nets highlighted
+ECO2_PICTURE_TOOL ?= openroad -gui
+ECO2_ZOOM_AREA := 5 78 45 132
+
+$(ECO2_PD)/eco2.png: $(ECO2_PD)/8_final.odb eco/eco2_picture.tcl flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO2_PD)/8_final.def IMAGE= ZOOM_IMAGE=$@ \
+	  ZOOM_AREA="$(ECO2_ZOOM_AREA)" IMAGE_WIDTH=640 IMAGE_CELLS=1 SPARE_TABLE=eco/eco2_spares.csv \
+	  TOUCHED_NETS="$$(awk '/^nets touched/ {listed = 1; next} /^router/ {listed = 0} listed {print $$1}' $(ECO2_PD)/reports/eco2.txt)" \
+	  $(ECO2_PICTURE_TOOL) eco/eco2_picture.tcl > $(ECO2_PD)/eco2_picture.log 2>&1 || { tail -n 5 $(ECO2_PD)/eco2_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture was written"; exit 1; }
+
+eco2-picture: eco2 $(ECO2_PD)/eco2.png

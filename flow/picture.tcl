@@ -28,4 +28,6 @@ if {[info exists ::env(IMAGE_CELLS)] && $::env(IMAGE_CELLS)} {
     lappend options -display_option [list Layers/$layer true]
   }
 }
-save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
+if {$::env(IMAGE) ne ""} {
+  save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
+}
