@@ -552,3 +552,84 @@ have a bench run or a layout run that fails without the fix.
        ``m_axi_rlast`` and ``tc_data`` while their valid bit is low and
        requires known outputs.
      - ``make xcheck`` in the 1.2 copy
+
+Release 1.3: ECO 2
+------------------
+
+The plan of ECO 2 (doc/eco2.rst, as first written) and the 1.3 specification
+and interface were read before the ECO's checks were settled, by a reviewer
+who had only those and the requirements. The reviewer worked the counter
+through the values around all ones with error beats in every cycle, clears and
+both resets, recomputed the ten gates' function from the plan, and read the
+timing, spare and metal-only claims. The logic of the ten gates was found to
+give the RTL's next state in every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - e2-1
+     - No check reached 0xFFFF_FFFF, so a matching pair of wrong RTL and
+       wrong gating (a clear with a beat at all ones giving 0), or the RTL
+       of 1.2 itself, would pass every listed check.
+     - serious
+     - A bench run preloads the core's counters by a force that is released
+       after one edge, with the reference model loaded with the same value,
+       and checks ERROR_COUNT and RERR over AHB: across bit 31, across the
+       carries into bits 24 and 23, up to and at all ones with beats in
+       every cycle, a clear from all ones, a clear with a beat at
+       0xFFFF_FFFE, 0xFFFF_FFFF and 5, and the wrap of HIT_COUNT and
+       MISS_COUNT. The final netlist is proved equal to that RTL.
+     - ``make eco2-saturation`` (fails on the 1.2 line), mutants of the
+       changed lines, sign-off ``equiv`` and ``rtl``
+   * - e2-2
+     - The interface said RERR stays 1 until a clear or a core reset, but
+       reads lag by a snapshot, a fabric reset reads 0 until the first
+       snapshot, and a core reset keeps the last snapshot.
+     - medium
+     - The rule is stated in terms of reads, with both resets and the lag.
+     - interface, section Saturation
+   * - e2-3
+     - The plain detailed route may move neighbouring wires, clock nets
+       among them, and neither the 400-net bound nor a layer comparison
+       would name a moved clock net.
+     - medium
+     - An own comparison of the two DEFs fails if any net outside the
+       touched ones changes its wiring. The ECO changed exactly the 22
+       touched nets.
+     - ``make eco2-route`` and its bad input (a clock leaf net changed);
+       sign-off ``frozen`` (22 nets rerouted)
+   * - e2-4
+     - Hold was argued, not measured, although eleven existing nets are
+       routed again.
+     - minor
+     - Hold is taken from sign-off at SS and FF.
+     - sign-off ``slack`` of ``pfu_1g1_eco2``
+   * - e2-5
+     - A longer ``net2349`` raises its antenna ratio, and no diode may be
+       added.
+     - minor
+     - The final stage counts antenna violations on the ECO database; it
+       found none. The kit has no antenna rules in sign-off.
+     - final stage report (``antenna violations 0``)
+   * - e2-6
+     - The software rule undercounted the beats lost to a read and clear.
+     - minor
+     - The rule counts from the sample of the snapshot that the read
+       returns to the clear edge.
+     - interface, section Saturation
+   * - e2-7
+     - The 1.3 interface gave the core clock as 1.1 GHz in release 1.2 only.
+     - minor
+     - Corrected to releases 1.2 and 1.3.
+     - interface, Ports table
+   * - e2-8
+     - The rejected two-spare form as written inverted the error beat.
+     - minor
+     - The plan names the inverted beat on the AOI21's B input.
+     - doc/eco2.rst, First form

@@ -246,3 +246,61 @@ slices, the four-state reset check, the scan shift, the walker's ready, the
 spares, the hand-off views at 909 ps and two comparisons with release 1.2: the
 netlist, which may differ only in the listed spares and nets, and the GDS, layer
 by layer, which gives the mask list.
+
+Results
+-------
+
+The stage ran as planned at the first attempt (run 15_eco2, runs/15_eco2.rst).
+The rebuilt 1.2 DEF is byte-identical to the one of the 1.2 release run
+(SHA-256 072fe094..., runs/release_defs.sha256), and the stage gives the same
+DEF at four and at eight threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - figure
+     - value
+     - bar or source
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - goals of 0 (sign-off ``frozen``)
+   * - nets rerouted
+     - 22
+     - at most 400; exactly the touched nets (own wiring comparison)
+   * - router violations, antenna violations
+     - 0, 0
+     - final stage
+   * - setup at SS, TT, FF
+     - +23.3, +128.9, +171.2 ps
+     - 1.2: +42.4, +128.9, +171.2 ps
+   * - hold at FF, SS
+     - +10.7, +29.9 ps
+     - as in 1.2
+   * - the new path at SS
+     - +19.1 ps on our own report, the worst of the block there
+     - bit 0 through the chain, the OAI21, the inverter and ``_57662_`` to
+       ``u_cdc.error_count[4]``
+   * - masks that differ from 1.2
+     - V1 to V6, M2 to M7
+     - own mask list; M1, M8, M9, V0, V7, V8 and every front-end and cell
+       layer unchanged
+   * - power at the workload, static drop
+     - 67.5 mW, 1.68 %
+     - as in 1.2
+
+No net moved that the ECO did not touch, so the scratch-session method of
+holding other wires was not needed. The masks are more than the plan hoped
+for. The global routes of the touched nets kept to M2 to M5, but the detailed
+router took the 36 um vertical run of ``net2349`` from g10 towards its driver
+up to M7, and with timing-driven routing also part of the gated beat, which
+adds M6, M7, V5 and V6. A run with ``net2349``'s guides alone on M5 and below
+would need the router to keep to its guides on a long net, which we did not
+find a portable way to ask for. Twelve of the thirteen signal masks (V1 to
+V6 and M2 to M7) therefore change; a mask shop needs new masks for those and
+reuses every other.
+
+The spare check passes on the 1.3 table (the 1.2 table less the ten used
+spares, which it checks as used) and fails on its bad inputs. The spares
+that remain are 406 gates and flops in 26 groups; g10 keeps an INVx1, two
+BUFx2, an AO22x1 and two flops.

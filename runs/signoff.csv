@@ -41,6 +41,28 @@ pfu_1g1,setup_slack_ns,0.042387
 pfu_1g1,synth_cells,33578
 pfu_1g1,timed_endpoints,39994
 pfu_1g1,wire_length_um,428870
+pfu_1g1_eco2,bench_cycles,7466
+pfu_1g1_eco2,bench_hit_latency_cycles,8
+pfu_1g1_eco2,bench_hit_setups_per_kcycle,1000
+pfu_1g1_eco2,bench_hit_window_end_ns,6488
+pfu_1g1_eco2,bench_hit_window_start_ns,1733
+pfu_1g1_eco2,bench_short_tile_1_setups_per_kcycle,37
+pfu_1g1_eco2,bench_short_tile_2_setups_per_kcycle,75
+pfu_1g1_eco2,bench_short_tile_4_setups_per_kcycle,148
+pfu_1g1_eco2,bench_short_tile_8_setups_per_kcycle,293
+pfu_1g1_eco2,cell_area_um2,6332.98
+pfu_1g1_eco2,core_area_um2,28464.4
+pfu_1g1_eco2,die_area_um2,29218.1
+pfu_1g1_eco2,excepted_endpoints,1226
+pfu_1g1_eco2,exceptions,54
+pfu_1g1_eco2,hold_slack_ns,0.010746
+pfu_1g1_eco2,max_delays_ns,5.809
+pfu_1g1_eco2,period_ns,0.909
+pfu_1g1_eco2,power_mw,67.5073
+pfu_1g1_eco2,setup_slack_ns,0.023311
+pfu_1g1_eco2,synth_cells,33385
+pfu_1g1_eco2,timed_endpoints,39994
+pfu_1g1_eco2,wire_length_um,429018
 pfu_eco1,bench_cycles,7395
 pfu_eco1,bench_hit_setups_per_kcycle,1000
 pfu_eco1,bench_hit_window_end_ns,7094

@@ -14,7 +14,9 @@ the error count by an AHB write (ECO 1, doc/eco1.rst), made as an ECO on the
 routed database of release 1.0. Release 1.2 (level `pfu_1g1`,
 doc/speed_1g1.rst) is the function of 1.1 laid out anew at 1.1 GHz, as a
 drop-in for the outline, pins and abstract of 1.0, with spare cells for
-metal-only changes.
+metal-only changes. Release 1.3 (level `pfu_1g1_eco2`, doc/eco2.rst) makes
+the error count saturate, as a metal-only ECO of the routed 1.2 database that
+uses ten of those spares.
 
 ![Routed layout](runs/layout.png)
 
@@ -28,6 +30,11 @@ columns along the east edge where the setup port leaves.
 The routed block of release 1.2 at 1.1 GHz, in the same outline with the same
 macro places and pins.
 
+![ECO 2 around spare group g10](runs/layout_1g1_eco2.png)
+
+Release 1.3 around spare group g10 (x 5 to 45 um, y 78 to 132 um): the ten
+spares that ECO 2 uses and the 22 nets it routed again are highlighted.
+
 ## Targets and results
 
 Figures of release 1.1 are those of run 10_release_1_1 (commit 4a85abb,
@@ -36,32 +43,40 @@ build folder), whose report excerpt is runs/signoff_pass.txt. Release 1.0
 (commit 7228922, run 08_release) differs only where runs/09_eco1.rst says.
 Figures of release 1.2 are those of run 14_release_1_2 (commit 0f5b2bd, the
 same kind of run, which rebuilt all three releases), equal to the record of
-run 13 in runs/signoff.csv, unless the row says otherwise. SRAM timing, power
+run 13 in runs/signoff.csv, unless the row says otherwise. Figures of release
+1.3 are those of run 15_eco2 (commit d4ac523, `make eco2` and its checks, and a
+`--record` sign-off run on that build, not a release run). SRAM timing, power
 and drop rest on the typical-only SRAM views and are estimates.
 
-| target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz |
-|---|---|---|
-| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF |
-| hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS | +10.7 ps at FF, +29.9 ps at SS |
-| fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check | the same |
-| scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes | 757 in chain 0 with the lockup latch, 755 to 757 in the others; shift slack +782 ps; shift simulation passes |
-| port budgets (AXI 550/500, tile command 400, rasterizer 400/350, AHB 1,100 ps) | sdc and constrained checks pass | the same budgets in ps; sdc and constrained checks pass |
-| one setup per cycle on hits | 1000 setups per 1000 cycles at 200 cycles of list latency (workload run) | 1000 per 1000 at 200 cycles (182 ns) |
-| hit at the port at most 9 cycles after its lookup starts | 7 cycles; checked at the ports in every run | within the bound in every run; 7 cycles by the pipeline of 1.1, which 1.2 keeps |
-| SLVT at most 25 % of cells | 3.6 % (own floorplan check) | 5.20 % |
-| ECO 1 on the routed 1.0 database: no 1.0 cell moved, at most 900 cells added and 2,800 nets rerouted | 0 moved, 703 added, 271 removed, 0 resized, 2,051 nets rerouted | not an ECO: a new layout |
-| drop-in for release 1.0 (issue of release 1.2) | ports, pins, pin order, outline and placement as 1.0 but the listed cells | ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.0's (own check, 0 differences) |
-| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing | the same die; 55.79 % after routing, spares included |
-| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) | 41,147 placed (33,578 synthesized), 416 spares and 52 tie cells among them |
-| signals on M1 to M7, grid on M8 and M9 | routing check passes; own layer check passes | the same |
-| static IR drop at most 3 % per rail | 1.23 % of the block, fed over its M9 pins; the top has 1.77 % | 1.68 %; the top has 1.32 % |
-| keep-out and sensor corridor closed to cells and M1 to M4, open in the abstract | no instance, row or M1 to M4 shape inside, after routing; abstract check passes (own checks) | the same |
-| bit-slice registers traced from the data SRAMs to the port, fixed in their columns | 4,289 traced, 0 off their columns after routing (own check) | 4,289 traced from the 1.2 netlist, 0 off after routing |
-| DRC and LVS | 0 judged DRC markers, 0 router violations; LVS passes | the same |
-| hand-off views, each with a check | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode, pin order; all checks pass and fail on their bad inputs | the same views at 909 ps; all checks pass and fail on their bad inputs |
-| power at the workload | 60.4 mW, of which 38.9 mW is the SRAMs' stated power | 67.5 mW |
+| target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF | setup +23.3 ps at SS (the new path), +128.9 at TT, +171.2 at FF |
+| hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +10.7 ps at FF, +29.9 ps at SS |
+| fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check | the same | the same |
+| scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes | 757 in chain 0 with the lockup latch, 755 to 757 in the others; shift slack +782 ps; shift simulation passes | chains of 1.2, unchanged; shift simulation of the ECO netlist passes |
+| port budgets (AXI 550/500, tile command 400, rasterizer 400/350, AHB 1,100 ps) | sdc and constrained checks pass | the same budgets in ps; sdc and constrained checks pass | as 1.2; sdc and constrained checks pass |
+| one setup per cycle on hits | 1000 setups per 1000 cycles at 200 cycles of list latency (workload run) | 1000 per 1000 at 200 cycles (182 ns) | 1000 per 1000 at 200 cycles |
+| hit at the port at most 9 cycles after its lookup starts | 7 cycles; checked at the ports in every run | within the bound in every run; 7 cycles by the pipeline of 1.1, which 1.2 keeps | 8 cycles at worst at 909 ps, at NUM_MAD = 10 and at 5 (bench figure) |
+| SLVT at most 25 % of cells | 3.6 % (own floorplan check) | 5.20 % | 5.20 % |
+| ECO 1 on the routed 1.0 database: no 1.0 cell moved, at most 900 cells added and 2,800 nets rerouted | 0 moved, 703 added, 271 removed, 0 resized, 2,051 nets rerouted | not an ECO: a new layout | ECO 2 on the routed 1.2 database (issue of release 1.3): 0 added, removed, resized and moved; 22 nets rerouted, at most 400 |
+| drop-in for release 1.0 (issue of release 1.2) | ports, pins, pin order, outline and placement as 1.0 but the listed cells | ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.0's (own check, 0 differences) | base layers, clock tree, ports, pins, pin order and outline as 1.2; grid layers M8, M9, V7, V8 unchanged (sign-off frozen check); masks V1 to V6 and M2 to M7 differ (own mask list) |
+| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing | the same die; 55.79 % after routing, spares included | the same die and cells; 55.79 % |
+| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) | 41,147 placed (33,578 synthesized), 416 spares and 52 tie cells among them | 41,147 placed, 406 spares left |
+| signals on M1 to M7, grid on M8 and M9 | routing check passes; own layer check passes | the same | the same |
+| static IR drop at most 3 % per rail | 1.23 % of the block, fed over its M9 pins; the top has 1.77 % | 1.68 %; the top has 1.32 % | 1.68 % |
+| keep-out and sensor corridor closed to cells and M1 to M4, open in the abstract | no instance, row or M1 to M4 shape inside, after routing; abstract check passes (own checks) | the same | the same |
+| bit-slice registers traced from the data SRAMs to the port, fixed in their columns | 4,289 traced, 0 off their columns after routing (own check) | 4,289 traced from the 1.2 netlist, 0 off after routing | 0 off after the ECO |
+| DRC and LVS | 0 judged DRC markers, 0 router violations; LVS passes | the same | the same |
+| hand-off views, each with a check | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode, pin order; all checks pass and fail on their bad inputs | the same views at 909 ps; all checks pass and fail on their bad inputs | the same views at 909 ps from the ECO database; all checks pass and fail on their bad inputs |
+| power at the workload | 60.4 mW, of which 38.9 mW is the SRAMs' stated power | 67.5 mW | 67.5 mW |
 
 ## Status
+
+Release 1.3 (level `pfu_1g1_eco2`) is built and checked but not yet signed
+off under the release bars: `make eco2` with its own checks, saturation run,
+bench and mutant run passed, and the sign-off command gave SIGNOFF PASS on
+that build with `--record` (run 15_eco2, runs/signoff_eco2.txt). `make
+release` from a clean clone for all four levels has not been run for it.
 
 Release 1.2 (doc/release_notes.rst), commit 0f5b2bd, signed off: run
 14_release_1_2 gave SIGNOFF PASS under the release bars for all three levels,
@@ -75,8 +90,12 @@ flat.
 The 1.0 RTL is frozen at commit a428e45 (doc/spec.rst, RTL freeze), the 1.1
 RTL is that RTL with eco/eco1.patch, and the 1.2 RTL is the 1.1 RTL with
 speed/pfu_1g1.patch, frozen at commit b2f7a4c. Coverage is 100 % of lines and
-branches for 1.1 and 99.57 % and 99.70 % for 1.2, whose bench at 909 ps
-misses one branch of the unchanged retire unit. The sign-off command's mutant
+branches for 1.1 and 99.57 % and 99.70 % for 1.2 as released, whose bench at
+909 ps missed one branch of the unchanged retire unit. A case added to the 1.2
+and 1.3 benches reaches it: sign-off's coverage of 1.3 is 100 % of both (run
+15_eco2), and a coverage-only sign-off run of the 1.2 copy gave 699 of 699
+lines and 335 of 335 branches. Of the 12 mutants of the 1.3 line, 11 are
+caught and one, an equivalent form, is listed (eco/eco2_mutants.txt). The sign-off command's mutant
 draw leaves survivors within its bars, which doc/spec.rst and
 doc/release_notes.rst explain. Of the 32 mutants of the 1.1 lines, 27 are
 caught and five listed; of the 28 of the 1.2 lines, 21 are caught and seven
@@ -91,6 +110,11 @@ Open points, none of which the sign-off command judges:
   stage's carry chain (runs/07_corridor.rst), which the ECO did not touch.
 - One 1.2 mutant (a release not counted in the tile queue) is invisible to
   the locked bench and is caught only by the walker's unit test.
+- The saturation run of release 1.3 forces the counters inside the design,
+  so it is the project's own target on the RTL and not part of sign-off's
+  bench; the final netlist is proved equal to that RTL.
+- ECO 2 changes twelve of the thirteen signal masks, because the router took
+  one long net to M7 against its guides (doc/eco2.rst, Results).
 
 ## Using the repository
 
@@ -100,16 +124,17 @@ simulation and equivalence tools are named only in tools/, which says which of
 them runs each step and gives their versions.
 
 | command | what it does |
-|---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan, bit-slice, reset, scan and walker ready checks with their bad inputs, equivalence of the placed netlist to the RTL, the early sign-off, and sign-off's lock, design and bench checks of the ECO's and the 1.1 GHz grade's patched copies |
+|---|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan, bit-slice, reset, scan and walker ready checks with their bad inputs, equivalence of the placed netlist to the RTL, the early sign-off, and sign-off's lock, design and bench checks of the patched copies of releases 1.1, 1.2 and 1.3 |
 | `make bench` | the twelve testbench runs in Verilator (`make bench NUM_MAD=5` for five multiply-adds) |
 | `make model` | the two Murphi models of the protocol and the pipeline, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage into build/; a stage reruns when the content of its inputs changes |
 | `make handoff` | the hand-off views in build/handoff, each with its check |
 | `make eco` | ECO 1: the patched copy in build/eco1/src, its synthesis, the cone list and the ECO stage on the routed 1.0 database, then the final stage |
 | `make eco-checks` | the own checks and hand-off views of the ECO database in build/eco1 |
+| `make eco2`, `make eco2-checks` | release 1.3: ECO 2 on the routed 1.2 database in build/eco2, then its own checks, the comparisons with 1.2 (wiring, netlist, masks) and hand-off views at 909 ps in build/eco2/handoff; `make eco2-saturation` runs the counter limits |
 | `make speed`, `make speed-checks` | release 1.2: the patched copy in build/1g1/src laid out to GDS in build/1g1, then its own checks and hand-off views at 909 ps in build/1g1/handoff |
-| `make signoff` | release 1.0 from a clean checkout to GDS, its hand-off views and own checks with their bad inputs and the sign-off command on `pfu`, then ECO 1 with its checks, bench, mutant run on the changed lines and the sign-off command on `pfu_eco1`, then release 1.2 with the same and the sign-off command on `pfu_1g1` |
+| `make signoff` | release 1.0 from a clean checkout to GDS, its hand-off views and own checks with their bad inputs and the sign-off command on `pfu`, then ECO 1 with its checks, bench, mutant run on the changed lines and the sign-off command on `pfu_eco1`, then release 1.2 with the same and the sign-off command on `pfu_1g1`, then ECO 2 on the 1.2 database with its checks, saturation run, bench, mutant run and the sign-off command on `pfu_1g1_eco2` |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, writing the sign-off figures to runs/signoff.csv, which later runs compare against |
 | `make release` | the same under the sign-off command's release bars, where nothing may be open; run it from a clean clone beside the locked limits, so that the lock is compared (`MUTANT_JOBS` sets the mutant run's parallel builds) |
 
@@ -134,6 +159,8 @@ there. From a clean checkout they build everything.
 - doc/eco1.rst: the plan of ECO 1, the error count clear of release 1.1
 - doc/speed_1g1.rst: the plan of the 1.1 GHz grade of release 1.2, its
   measured costs, the flow and the spare cells
+- doc/eco2.rst: the plan and results of ECO 2, the saturating error count of
+  release 1.3
 - doc/integration.rst: notes for the GPU top and the hand-off views
 - doc/release_notes.rst: releases 1.2, 1.1 and 1.0, what they deliver and
   their known limitations
