@@ -90,5 +90,9 @@ Not run
 -------
 
 ``make release`` from a clean clone for all four levels was not run in this
-session, for lack of time, so release 1.3 is not yet signed off under the
-release bars. The sign-off command ran ``--release`` on no level here.
+session, for lack of time. On the same build, at commit db38eb5 with the
+records above committed, ``signoff run signoff/pfu_1g1_eco2.toml --release``
+gave SIGNOFF PASS with 30 checks, ``lock`` and ``record`` among them (excerpt
+in runs/signoff_eco2.txt). That is not the release run: it did not rebuild the
+four levels from a clean clone, and ``pfu``, ``pfu_eco1`` and ``pfu_1g1`` were
+not signed off again with the changed 1.2 bench.

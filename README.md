@@ -75,8 +75,9 @@ and drop rest on the typical-only SRAM views and are estimates.
 Release 1.3 (level `pfu_1g1_eco2`) is built and checked but not yet signed
 off under the release bars: `make eco2` with its own checks, saturation run,
 bench and mutant run passed, and the sign-off command gave SIGNOFF PASS on
-that build with `--record` (run 15_eco2, runs/signoff_eco2.txt). `make
-release` from a clean clone for all four levels has not been run for it.
+that build with `--record` and then with `--release`, `lock` and `record`
+passing (run 15_eco2, runs/signoff_eco2.txt). `make release` from a clean
+clone for all four levels has not been run for it.
 
 Release 1.2 (doc/release_notes.rst), commit 0f5b2bd, signed off: run
 14_release_1_2 gave SIGNOFF PASS under the release bars for all three levels,
