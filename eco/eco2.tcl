@@ -142,14 +142,73 @@ foreach net [$block getNets] {
   }
 }
 
+# HOLDING THE OTHER WIRES
+# The router routes anew every net that has wire above its top layer, so with the top at M5 it
+# would take up most of the block. Every net that the ECO does not touch is therefore held for
+# the detailed route: its wire is copied shape by shape into special wiring, which the router
+# only avoids, and is detached from the net. After the route the copies go and each net gets its
+# own wire back unchanged.
+proc hold_wires {block touched} {
+  set held {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [lsearch -exact $touched $net] >= 0} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    if {[$net isSpecial] || [llength [$net getSWires]]} {
+      error "signal net [$net getName] already has special wiring"
+    }
+    set copy [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $copy $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $copy [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
+  }
+  return $held
+}
+
+proc release_wires {held} {
+  foreach {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
 # ROUTING
 # Only the touched nets have lost their wires. No cell moves and the fill stays, so the base
-# layers stay as they were. The global routes of the touched nets keep to M2 to M5, since
-# net2349 had wire on M5 and that layer changes in any case. The detailed router may still leave
-# its guides for a long net, so the mask list is taken from the GDS.
+# layers stay as they were. The touched nets keep to M2 to M5, globally and in detail, since
+# net2349 had wire on M5 and that layer changes in any case; without the hold the detailed router
+# took net2349's long vertical run to M7 against its guides (doc/eco2.rst).
 set_routing_layers -signal M2-M5 -clock M4-M7
 global_route -end_incremental -congestion_report_file $reports/eco2_congestion.rpt
-detailed_route -output_drc $reports/eco2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set held [hold_wires $block $touched]
+puts "held the wires of [expr {[llength $held] / 2}] nets"
+detailed_route -output_drc $reports/eco2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+release_wires $held
+foreach net $touched {
+  if {[$net getWire] eq "NULL"} {
+    error "touched net [$net getName] has no wire after the route"
+  }
+}
 
 if {[llength [$block getInsts]] != $start_count} {
   error "the cell count changed from $start_count to [llength [$block getInsts]]"
@@ -160,6 +219,7 @@ write_db $::env(RESULTS_DIR)/7_eco.odb
 # REPORT
 set report [open $reports/eco2.txt w]
 puts $report "spares used [llength $used]"
+puts $report "nets held during the route [expr {[llength $held] / 2}]"
 puts $report "nets touched [llength $touched]"
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $touched] {
   puts $report "  [$net getName] [llength [$net getITerms]] pins"
