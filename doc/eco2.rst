@@ -218,14 +218,22 @@ net of g10, which loses 20 inputs. The stage:
    gated beat, and sets dont_touch again,
 #. destroys the wires of every net whose set of pins changed and closes the
    incremental route, with the global routes of those nets on M2 to M5,
-#. runs the detailed router, which loads the other wires as they are.
+#. holds every other signal net: its wire is copied shape by shape into
+   special wiring, which the router avoids but does not route, and is
+   detached from the net,
+#. runs the detailed router with M5 as its top layer, so that it routes only
+   the touched nets,
+#. removes the copies and gives each held net its own wire back.
 
 No cell is created, moved or resized, no detailed placement runs, and the fill
 stays, so the base layers do not change. The sign-off command's notes on ECOs
 warn that the router may move neighbouring wires, the clock's among them, to
 make way, and suggest making every other net special in a scratch session from
-the DEF. We run the plain stage first and judge it by the frozen check, which
-counts rerouted nets, and by an own comparison of the two DEFs
+the DEF. The first stage (run 15_eco2) had no hold; the hold came in with run
+16_eco2_held, for the reason given under Results, and is made in the stage's
+own session from the routed database, with no DEF round trip. The stage is
+judged by the frozen check, which counts rerouted nets, and by an own
+comparison of the two DEFs
 (``eco/route_diff.py``), which fails if any net outside the 22 touched ones,
 clock nets included, changed its wiring. The layers that carry only the power
 grid (M8, M9, V7, V8) are held by the frozen check.
@@ -250,8 +258,9 @@ by layer, which gives the mask list.
 Results
 -------
 
-The stage ran as planned at the first attempt (run 15_eco2, runs/15_eco2.rst).
-The rebuilt 1.2 DEF is byte-identical to the one of the 1.2 release run
+The stage ran as planned at the first attempt (run 15_eco2, runs/15_eco2.rst),
+and again with the other wires held (run 16_eco2_held, runs/16_eco2_held.rst),
+whose figures the table gives. The rebuilt 1.2 DEF is byte-identical to the one of the 1.2 release run
 (SHA-256 072fe094..., runs/release_defs.sha256), and the stage gives the same
 DEF at four and at eight threads.
 
@@ -272,33 +281,45 @@ DEF at four and at eight threads.
      - 0, 0
      - final stage
    * - setup at SS, TT, FF
-     - +23.3, +128.9, +171.2 ps
-     - 1.2: +42.4, +128.9, +171.2 ps
+     - +23.9, +127.8, +171.2 ps
+     - 1.2: +42.4, +128.9, +171.2 ps; run 15: +23.3, +128.9, +171.2 ps
    * - hold at FF, SS
      - +10.7, +29.9 ps
      - as in 1.2
    * - the new path at SS
-     - +19.1 ps on our own report, the worst of the block there
+     - +19.2 ps on our own report, the worst of the block there (run 15:
+       +19.1 ps)
      - bit 0 through the chain, the OAI21, the inverter and ``_57662_`` to
        ``u_cdc.error_count[4]``
    * - masks that differ from 1.2
-     - V1 to V6, M2 to M7
-     - own mask list; M1, M8, M9, V0, V7, V8 and every front-end and cell
-       layer unchanged
+     - V1 to V4, M2 to M5
+     - own mask list; M1, M6 to M9, V0, V5 to V8 and every front-end and
+       cell layer unchanged (run 15: V1 to V6, M2 to M7)
    * - power at the workload, static drop
      - 67.5 mW, 1.68 %
      - as in 1.2
 
-No net moved that the ECO did not touch, so the scratch-session method of
-holding other wires was not needed. The masks are more than the plan hoped
-for. The global routes of the touched nets kept to M2 to M5, but the detailed
-router took the 36 um vertical run of ``net2349`` from g10 towards its driver
-up to M7, and with timing-driven routing also part of the gated beat, which
-adds M6, M7, V5 and V6. A run with ``net2349``'s guides alone on M5 and below
-would need the router to keep to its guides on a long net, which we did not
-find a portable way to ask for. Twelve of the thirteen signal masks (V1 to
-V6 and M2 to M7) therefore change; a mask shop needs new masks for those and
-reuses every other.
+Run 15 left every net that the ECO did not touch as it was, but twelve of the
+thirteen signal masks changed. The global routes of the touched nets kept to
+M2 to M5, while the detailed router took the 36 um vertical run of
+``net2349`` from g10 towards its driver up to M7, and with timing-driven
+routing also part of the gated beat, which added M6, M7, V5 and V6. Routing
+without timing kept the gated beat below M6 but not ``net2349``. A detailed
+route with M5 as its top layer does not serve on a routed block by itself,
+since the router routes anew every net that has wire above its top layer.
+
+Run 16 therefore holds the other wires during the detailed route, as the
+stage above describes (43,435 nets held). The touched nets then keep to M2 to
+M5, the router leaves no violation, the own wiring comparison again finds no
+other net changed, and eight masks differ from 1.2: V1 to V4 and M2 to M5.
+That is the least for this change as routed: ``net2349`` loses its old wire,
+which had shapes on every one of those eight layers, so they change whatever
+the new wires use. M1 and V0 are unchanged because the router reaches the
+cells' M1 pins from M2 through V1. Keeping ``net2349``'s old wire in part and
+cutting it by hand is the only way we see to spare more masks; it was not
+tried. The new path is +19.2 ps on
+our own report (run 15: +19.1 ps), and sign-off's setup at SS is +23.9 ps. A
+mask shop needs new masks for V1 to V4 and M2 to M5 and reuses every other.
 
 The spare check passes on the 1.3 table (the 1.2 table less the ten used
 spares, which it checks as used) and fails on its bad inputs. The spares

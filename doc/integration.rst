@@ -629,17 +629,17 @@ Release 1.3: saturating error count
 
 Release 1.3 (``pfu_1g1_eco2``) replaces release 1.2 in place. It is a
 metal-only change of the 1.2 layout: every cell, the fill, the pins and the
-abstract are 1.2's, and only the masks of V1 to V6 and M2 to M7 differ (own
-mask list of the two GDS files, ``make eco2-masks``). M1, M8, M9, V0, V7, V8
-and every front-end and cell layer are unchanged, so wafers can be held before
-V1 and finished with the new masks.
+abstract are 1.2's, and only the masks of V1 to V4 and M2 to M5 differ (own
+mask list of the two GDS files, ``make eco2-masks``). M1, M6 to M9, V0, V5 to
+V8 and every front-end and cell layer are unchanged, so wafers can be held
+before V1 and finished with the new masks and 1.2's upper ones.
 
 What the top takes anew:
 
 * GDS, netlist, SPEF and Liberty views. The views of ``make eco2-checks`` in
   build/eco2/handoff replace 1.2's. The abstract is equal to 1.0's (own check,
   0 differences).
-* Timing. Setup at SS inside the block is +23.3 ps against 1.2's +42.4 ps;
+* Timing. Setup at SS inside the block is +23.9 ps against 1.2's +42.4 ps;
   the port timing and the clock tree are 1.2's, so the top's balance holds.
 * Power and drop are those of 1.2 (67.5 mW at the workload, 1.68 % of drop).
 

@@ -11,7 +11,7 @@ release 1.1 is unchanged and returns a saturated count to 0, or to 1 with an
 error beat at the clear edge. HIT_COUNT and MISS_COUNT keep wrapping. The
 change is a metal-only ECO of the routed 1.2 database that uses ten of its
 spare gates (doc/eco2.rst), so release 1.3 replaces 1.2 in place with new
-masks for V1 to V6 and M2 to M7 only. doc/design_review.rst holds the review
+masks for V1 to V4 and M2 to M5 only. doc/design_review.rst holds the review
 of the plan. The release and its run are given in the README.
 
 What changed from 1.2
@@ -22,8 +22,8 @@ What changed from 1.2
   edge, at 0xFFFF_FFFE, at 0xFFFF_FFFF and below, and the rule for software
   that keeps a total.
 * Ten spares of group g10 carry the new gates. No cell was added, removed,
-  resized or moved, and 22 nets were routed again. Setup at SS is +23.3 ps
-  (1.2: +42.4 ps), on the counter's new path.
+  resized or moved, and 22 nets were routed again, with every other wire
+  held. Setup at SS is +23.9 ps (1.2: +42.4 ps), on the counter's new path.
 * The bench gains a saturation run, which preloads the counters near 2^32,
   and the 1.2 and 1.3 benches a case that reaches the retire unit's head
   loaded from an arriving result at 909 ps. The bench prints the worst hit
@@ -42,7 +42,7 @@ Known limitations
   that RTL by sign-off's equivalence checks.
 * The four-state reset check sees the new gates known after reset and counting
   error beats, but never at all ones.
-* Setup margin at SS falls to +23.3 ps, which a later change of the counter
+* Setup margin at SS falls to +23.9 ps, which a later change of the counter
   must keep in view.
 * Those of 1.2 below, but for the coverage miss of the retire unit, which the
   new case closes.

@@ -58,8 +58,8 @@ pfu_1g1_eco2,exceptions,54
 pfu_1g1_eco2,hold_slack_ns,0.010746
 pfu_1g1_eco2,max_delays_ns,5.809
 pfu_1g1_eco2,period_ns,0.909
-pfu_1g1_eco2,power_mw,67.5073
-pfu_1g1_eco2,setup_slack_ns,0.023311
+pfu_1g1_eco2,power_mw,67.5074
+pfu_1g1_eco2,setup_slack_ns,0.023876
 pfu_1g1_eco2,synth_cells,33385
 pfu_1g1_eco2,timed_endpoints,39994
 pfu_1g1_eco2,wire_length_um,429018

@@ -44,13 +44,14 @@ build folder), whose report excerpt is runs/signoff_pass.txt. Release 1.0
 Figures of release 1.2 are those of run 14_release_1_2 (commit 0f5b2bd, the
 same kind of run, which rebuilt all three releases), equal to the record of
 run 13 in runs/signoff.csv, unless the row says otherwise. Figures of release
-1.3 are those of run 15_eco2 (commit d4ac523, `make eco2` and its checks, and a
-`--record` sign-off run on that build, not a release run). SRAM timing, power
+1.3 are those of run 16_eco2_held (commit 63a1c41, `make eco2-checks` and a
+`--record` sign-off run on that build, not a release run), which differs from
+run 15_eco2 only in the ECO stage's hold of the other wires. SRAM timing, power
 and drop rest on the typical-only SRAM views and are estimates.
 
 | target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF | setup +23.3 ps at SS (the new path), +128.9 at TT, +171.2 at FF |
+| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF | setup +23.9 ps at SS (the new path), +127.8 at TT, +171.2 at FF |
 | hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +10.7 ps at FF, +29.9 ps at SS |
 | fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check | the same | the same |
 | scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes | 757 in chain 0 with the lockup latch, 755 to 757 in the others; shift slack +782 ps; shift simulation passes | chains of 1.2, unchanged; shift simulation of the ECO netlist passes |
@@ -59,7 +60,7 @@ and drop rest on the typical-only SRAM views and are estimates.
 | hit at the port at most 9 cycles after its lookup starts | 7 cycles; checked at the ports in every run | within the bound in every run; 7 cycles by the pipeline of 1.1, which 1.2 keeps | 8 cycles at worst at 909 ps, at NUM_MAD = 10 and at 5 (bench figure) |
 | SLVT at most 25 % of cells | 3.6 % (own floorplan check) | 5.20 % | 5.20 % |
 | ECO 1 on the routed 1.0 database: no 1.0 cell moved, at most 900 cells added and 2,800 nets rerouted | 0 moved, 703 added, 271 removed, 0 resized, 2,051 nets rerouted | not an ECO: a new layout | ECO 2 on the routed 1.2 database (issue of release 1.3): 0 added, removed, resized and moved; 22 nets rerouted, at most 400 |
-| drop-in for release 1.0 (issue of release 1.2) | ports, pins, pin order, outline and placement as 1.0 but the listed cells | ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.0's (own check, 0 differences) | base layers, clock tree, ports, pins, pin order and outline as 1.2; grid layers M8, M9, V7, V8 unchanged (sign-off frozen check); masks V1 to V6 and M2 to M7 differ (own mask list) |
+| drop-in for release 1.0 (issue of release 1.2) | ports, pins, pin order, outline and placement as 1.0 but the listed cells | ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.0's (own check, 0 differences) | base layers, clock tree, ports, pins, pin order and outline as 1.2; grid layers M8, M9, V7, V8 unchanged (sign-off frozen check); masks V1 to V4 and M2 to M5 differ (own mask list) |
 | outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing | the same die; 55.79 % after routing, spares included | the same die and cells; 55.79 % |
 | about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) | 41,147 placed (33,578 synthesized), 416 spares and 52 tie cells among them | 41,147 placed, 406 spares left |
 | signals on M1 to M7, grid on M8 and M9 | routing check passes; own layer check passes | the same | the same |
@@ -76,8 +77,11 @@ Release 1.3 (level `pfu_1g1_eco2`) is built and checked but not yet signed
 off under the release bars: `make eco2` with its own checks, saturation run,
 bench and mutant run passed, and the sign-off command gave SIGNOFF PASS on
 that build with `--record` and then with `--release`, `lock` and `record`
-passing (run 15_eco2, runs/signoff_eco2.txt). `make release` from a clean
-clone for all four levels has not been run for it.
+passing (run 15_eco2, runs/signoff_eco2.txt). The ECO stage then gained the
+hold of the other wires, which brought the changed masks from twelve to
+eight; its own checks and a `--record` sign-off run passed again (run
+16_eco2_held). `make release` from a clean clone for all four levels has not
+been run for it.
 
 Release 1.2 (doc/release_notes.rst), commit 0f5b2bd, signed off: run
 14_release_1_2 gave SIGNOFF PASS under the release bars for all three levels,
@@ -114,8 +118,10 @@ Open points, none of which the sign-off command judges:
 - The saturation run of release 1.3 forces the counters inside the design,
   so it is the project's own target on the RTL and not part of sign-off's
   bench; the final netlist is proved equal to that RTL.
-- ECO 2 changes twelve of the thirteen signal masks, because the router took
-  one long net to M7 against its guides (doc/eco2.rst, Results).
+- ECO 2 changes eight of the thirteen signal masks (V1 to V4, M2 to M5). A
+  long net that the ECO moves had wire on all eight, so fewer would need its
+  old wire kept in part and cut by hand, which was not tried (doc/eco2.rst,
+  Results).
 
 ## Using the repository
 
