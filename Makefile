@@ -121,6 +121,7 @@ signoff:
 	$(MAKE) eco2-saturation
 	$(MAKE) eco2-bench
 	$(MAKE) eco2-mutants
+	$(MAKE) eco2-synth
 	$(SIGNOFF) run signoff/pfu_1g1_eco2.toml --out $(BUILD)/signoff/pfu_1g1_eco2 -j $(THREADS) $(SIGNOFF_FLAGS)
 
 release:
