@@ -12,7 +12,9 @@ error beat at the clear edge. HIT_COUNT and MISS_COUNT keep wrapping. The
 change is a metal-only ECO of the routed 1.2 database that uses ten of its
 spare gates (doc/eco2.rst), so release 1.3 replaces 1.2 in place with new
 masks for V1 to V4 and M2 to M5 only. doc/design_review.rst holds the review
-of the plan. The release and its run are given in the README.
+of the plan. The release is commit 91b6106 and its release run
+17_release_1_3 (runs/17_release_1_3.rst), which rebuilt releases 1.0 to 1.2
+as well and signed off all four levels.
 
 What changed from 1.2
 ~~~~~~~~~~~~~~~~~~~~~

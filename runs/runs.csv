@@ -15,3 +15,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cor
 14_release_1_2,2026-12-23,0f5b2bd,GDS and sign-off of all three levels (SIGNOFF PASS under --release),+42.4 (1.2) / +22.7 (1.1) / +23.0 (1.0),0,+10.7 (FF),0,0,28464,41147,make release from a clean clone beside the locked limits; lock and record pass; own checks and bad inputs pass; 1.0 DEF byte-identical; 102 minutes
 15_eco2,2026-12-23,d4ac523,metal-only ECO on the routed 1.2 database and sign-off of pfu_1g1_eco2 (SIGNOFF PASS with --record),+23.3,0,+10.7 (FF),0,0,28464,41147,ECO 2 saturating error count; 10 spares of g10; 0 cells added removed resized or moved; 22 nets rerouted; masks V1-V6 and M2-M7; coverage 100/100; release run not made
 16_eco2_held,2026-12-23,63a1c41,ECO 2 stage with the other wires held and sign-off of pfu_1g1_eco2 (SIGNOFF PASS with --record),+23.9,0,+10.7 (FF),0,0,28464,41147,detailed route of the 22 touched nets with M5 on top and 43435 nets held; masks V1-V4 and M2-M5; coverage 100/100; not a release run
+17_release_1_3,2026-12-23,91b6106,make release from a clean clone: SIGNOFF PASS under --release for pfu pfu_eco1 pfu_1g1 and pfu_1g1_eco2,+23.9,0,+10.7 (FF),0,0,28464,41147,release 1.3; lock and record pass; 1.0 and 1.2 DEFs byte-identical; ECO 2 DEF equal to run 16; 183 min

@@ -44,9 +44,9 @@ build folder), whose report excerpt is runs/signoff_pass.txt. Release 1.0
 Figures of release 1.2 are those of run 14_release_1_2 (commit 0f5b2bd, the
 same kind of run, which rebuilt all three releases), equal to the record of
 run 13 in runs/signoff.csv, unless the row says otherwise. Figures of release
-1.3 are those of run 16_eco2_held (commit 63a1c41, `make eco2-checks` and a
-`--record` sign-off run on that build, not a release run), which differs from
-run 15_eco2 only in the ECO stage's hold of the other wires. SRAM timing, power
+1.3 are those of run 17_release_1_3 (commit 91b6106, the same kind of run,
+which rebuilt all four releases), equal to the record of run 16_eco2_held in
+runs/signoff.csv. SRAM timing, power
 and drop rest on the typical-only SRAM views and are estimates.
 
 | target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) |
@@ -73,23 +73,18 @@ and drop rest on the typical-only SRAM views and are estimates.
 
 ## Status
 
-Release 1.3 (level `pfu_1g1_eco2`) is built and checked but not yet signed
-off under the release bars: `make eco2` with its own checks, saturation run,
-bench and mutant run passed, and the sign-off command gave SIGNOFF PASS on
-that build with `--record` and then with `--release`, `lock` and `record`
-passing (run 15_eco2, runs/signoff_eco2.txt). The ECO stage then gained the
-hold of the other wires, which brought the changed masks from twelve to
-eight; its own checks and a `--record` sign-off run passed again (run
-16_eco2_held). `make release` from a clean clone for all four levels has not
-been run for it.
+Release 1.3 (doc/release_notes.rst), commit 91b6106, signed off: run
+17_release_1_3, `make release` from a clean clone beside the locked limits,
+gave SIGNOFF PASS under the release bars for all four levels, `pfu` (release
+1.0, rebuilt), `pfu_eco1` (release 1.1), `pfu_1g1` (release 1.2, rebuilt) and
+`pfu_1g1_eco2` (ECO 2, release 1.3), with signoff/pending empty and `lock`
+and `record` passing. The routed DEFs of releases 1.0 and 1.2 came out
+byte-identical to their releases, and the project's own checks passed on all
+four and failed on their bad inputs (runs/signoff_pass.txt).
 
-Release 1.2 (doc/release_notes.rst), commit 0f5b2bd, signed off: run
-14_release_1_2 gave SIGNOFF PASS under the release bars for all three levels,
-`pfu` (release 1.0, rebuilt), `pfu_eco1` (the ECO, release 1.1) and `pfu_1g1`
-(the 1.1 GHz layout), with signoff/pending empty and the lock compared, and
-the project's own checks passed on all three and failed on their bad inputs.
-Release 1.1 is commit 4a85abb (run 10_release_1_1) and release 1.0 commit
-7228922 (run 08_release). The block is flat, so there is no hierarchy to time
+Release 1.2 is commit 0f5b2bd (run 14_release_1_2), release 1.1 commit
+4a85abb (run 10_release_1_1) and release 1.0 commit 7228922 (run
+08_release). The block is flat, so there is no hierarchy to time
 flat.
 
 The 1.0 RTL is frozen at commit a428e45 (doc/spec.rst, RTL freeze), the 1.1
@@ -97,9 +92,9 @@ RTL is that RTL with eco/eco1.patch, and the 1.2 RTL is the 1.1 RTL with
 speed/pfu_1g1.patch, frozen at commit b2f7a4c. Coverage is 100 % of lines and
 branches for 1.1 and 99.57 % and 99.70 % for 1.2 as released, whose bench at
 909 ps missed one branch of the unchanged retire unit. A case added to the 1.2
-and 1.3 benches reaches it: sign-off's coverage of 1.3 is 100 % of both (run
-15_eco2), and a coverage-only sign-off run of the 1.2 copy gave 699 of 699
-lines and 335 of 335 branches. Of the 12 mutants of the 1.3 line, 11 are
+and 1.3 benches reaches it: in run 17_release_1_3 sign-off's coverage of both
+`pfu_1g1` and `pfu_1g1_eco2` is 100 % of lines (699 of 699) and branches (335
+of 335). Of the 12 mutants of the 1.3 line, 11 are
 caught and one, an equivalent form, is listed (eco/eco2_mutants.txt). The sign-off command's mutant
 draw leaves survivors within its bars, which doc/spec.rst and
 doc/release_notes.rst explain. Of the 32 mutants of the 1.1 lines, 27 are
