@@ -633,3 +633,98 @@ give the RTL's next state in every case worked.
      - minor
      - The plan names the inverted beat on the AOI21's B input.
      - doc/eco2.rst, First form
+
+Release 1.4: the compact outline
+--------------------------------
+
+The plan of the compact derivative (doc/compact.rst, as first written) was
+read against the requirements and the 1.3 specification by a reviewer who had
+only those, the plan, the committed pin and spare tables and the macros' LEFs.
+The reviewer recomputed the outline, the macro coordinates on the row, site
+and track grids, the pin pitches, the strap pitch and drop estimate, the
+density table, the spare rule and the chain lengths, and ran no flow. The
+outline arithmetic, the macro places, the grid, the scan chains and the
+timing budgets were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - c1
+     - The plan put 449 east pins 0.096 um apart and 97 pins 0.288 um
+       apart, while the committed pin table had another split, and the
+       table's header gave a pitch that its pins did not keep.
+     - serious
+     - One split is chosen and written by the generator, whose header now
+       states the pitches of the pins it writes.
+     - ``make compact-pin-table``; floorplan check ``pins``
+   * - c2
+     - At 0.096 um, 2.8 bits a row put 11.2 fixed flops (14.2 um) in each
+       row of column 1's 17.4 um window, 82% before any logic.
+     - serious
+     - The east pins keep 1.0's 0.192 um beside the open rows and stand
+       0.240 um apart beside ``u_data3``.
+     - run 18_compact_trials (global route overflowed between columns 1 and
+       0 at 0.096 um); routed run
+   * - c3
+     - Below 86.16 um the line of column 3 crosses the channel of quarters 2
+       and 3, and the plan did not say where those decode registers go.
+     - medium
+     - The plan states the rule that the script and its check apply: in a
+       row cut by ``u_data3`` every column takes the piece that reaches the
+       east edge. No column register stands in the channel.
+     - bit-slice stage table; ``check_bitslice`` (0 off)
+   * - c4
+     - ``u_fill1`` faced west, 52 um from the channel of its quarters, and
+       both fill SRAMs' pins shared one 2 um slot.
+     - medium
+     - ``u_fill1`` stands in MY and faces the pinless side of ``u_data2``.
+     - floorplan report; floorplan check ``macros``
+   * - c5
+     - The plan named no limits for the level, and the 1.0 limits (53%,
+       1.6:1, keep-out) would fail it.
+     - medium
+     - The plan names ``signoff/pfu_compact.limits.toml``, the copy of the
+       locked limits for this level.
+     - sign-off ``lock``
+   * - c6
+     - The density table gave 72.1% placed for 6,110 um^2 of cells, which is
+       71.8%.
+     - minor
+     - Corrected.
+     - doc/compact.rst, Density
+   * - c7
+     - The spare text named the wrong tiles, and five groups in the two
+       lowest tile rows stand at three places in the channels.
+     - minor
+     - The text names the groups that moved and accepts the stacking in the
+       channels, with the reason.
+     - ``make compact-spares-table``; ``check-spares``
+   * - c8
+     - "Any routing obstruction on M1 to M4" would match the SRAMs' own LEF
+       obstructions.
+     - minor
+     - The rule counts only the block's own blockages and obstructions.
+     - ``check-floorplan-bad`` of the copy
+   * - c9
+     - ``rs_ready`` stood 1.188 um from the north-east corner.
+     - minor
+     - The top east pin stands at 129.756 um, 2.0 um from the corner.
+     - pin table; floorplan check ``pins``
+   * - c10
+     - Column lines 17.4 um apart with a reach of 9 um let the windows of
+       neighbouring columns overlap.
+     - minor
+     - The script and its check hold a register within 8.6 um of its line.
+     - ``check_bitslice`` (0 off)
+   * - c11
+     - The plan quoted layout figures although it comes before the layout.
+     - minor
+     - The figures come from the floorplan stage and the trials, which run
+       18_compact_trials records.
+     - runs/18_compact_trials.rst
