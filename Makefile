@@ -48,6 +48,9 @@ docs:
 # RELEASE 1.3: METAL-ONLY ECO 2
 -include eco/eco2.mk
 
+# RELEASE 1.4: THE COMPACT DERIVATIVE
+-include compact/compact.mk
+
 # SIGN-OFF
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pfu.toml
