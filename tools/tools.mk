@@ -18,8 +18,8 @@ synth: $(SYNTH_NETLIST)
 # The netlist is rebuilt when the content of its inputs changes, not their dates.
 $(BUILD)/synth.sum: tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) synth-force
 	@mkdir -p $(BUILD)
-	@{ sha256sum tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC); echo "NUM_MAD $(NUM_MAD)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC); echo "NUM_MAD $(NUM_MAD)"; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: synth-force
 synth-force:
