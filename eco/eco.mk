@@ -12,15 +12,23 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 ECO_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram7_64x21 fakeram_256x128 fakeram7_64x256,$(LEF_DIR)/$(macro).lef)
 
-.PHONY: eco-src eco-synth eco eco-checks eco-xcheck-bad eco-bench eco-ci eco-mutants eco-except eco-force
+.PHONY: eco-src eco-copy eco-synth eco eco-checks eco-xcheck-bad eco-bench eco-ci eco-mutants eco-except eco-force
 
 # Patched copy
-# The copy is laid anew on every call; the stages below it rerun only when content changes.
+# The copy is laid anew beside the old one and replaces it only where its content differs, so
+# that a stage running in the old copy keeps its files. Two makes that lay it at once take turns.
+# The stages below it rerun only when content changes.
 eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(ECO_SRC)
-	cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco1.patch
+	@mkdir -p $(ECO_DIR)
+	flock $(ECO_DIR)/copy.lock $(MAKE) --no-print-directory -j1 eco-copy
+
+eco-copy:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(ECO_SRC).new
+	cd $(ECO_SRC).new && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco1.patch
+	if diff -rq $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then rm -rf $(ECO_SRC).new; \
+	  else rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); fi
 	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
 
 eco-synth: eco-src

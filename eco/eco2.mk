@@ -8,11 +8,15 @@ ECO2_PD := $(ECO2_DIR)/pd
 ECO2_BUILD = $(abspath $(ECO2_DIR))
 ECO2_MAKE = $(MAKE) -C $(ECO2_SRC) BUILD=$(ECO2_BUILD) THREADS=$(THREADS)
 
-.PHONY: eco2-src
+.PHONY: eco2-src eco2-copy
 
 # Patched copy
 # As for the 1.2 copy, the new copy replaces the old one only where its content differs.
 eco2-src:
+	@mkdir -p $(ECO2_DIR)
+	flock $(ECO2_DIR)/copy.lock $(MAKE) --no-print-directory -j1 eco2-copy
+
+eco2-copy:
 	rm -rf $(ECO2_SRC).new
 	mkdir -p $(ECO2_SRC).new
 	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(ECO2_SRC).new

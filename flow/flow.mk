@@ -15,13 +15,13 @@ PD_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PD_NETLIST) SDC_FILE=$(PD_SDC) T
 
 .PHONY: floorplan place cts route final check-floorplan check-floorplan-bad check-bitslice-bad picture pd-force
 
-# Checksum of a stage's inputs, rewritten only when it differs
-# $(1) stage name, $(2) input files
+# Checksum of a stage's inputs, rewritten only when it differs, through a file of its own
+# $(1) stage name, $(2) input files; two makes may check one stage at once
 define pd_inputs
 $(PD_DIR)/$(1).sum: $(2) pd-force
 	@mkdir -p $(PD_DIR)/reports
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # $(1) stage name, $(2) database it writes

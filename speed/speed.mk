@@ -7,13 +7,17 @@ SPEED_SRC := $(SPEED_DIR)/src
 SPEED_BUILD = $(abspath $(SPEED_DIR))
 SPEED_MAKE = $(MAKE) -C $(SPEED_SRC) BUILD=$(SPEED_BUILD) THREADS=$(THREADS)
 
-.PHONY: speed-src speed-baseline
+.PHONY: speed-src speed-copy speed-baseline
 
 # Patched copy
 # The copy is laid anew beside the old one on every call and replaces it only where its content
-# differs, so that a stage running in the old copy keeps its files. The stages below rerun only
-# when content changes.
+# differs, so that a stage running in the old copy keeps its files. Two makes that lay it at once
+# take turns. The stages below rerun only when content changes.
 speed-src:
+	@mkdir -p $(SPEED_DIR)
+	flock $(SPEED_DIR)/copy.lock $(MAKE) --no-print-directory -j1 speed-copy
+
+speed-copy:
 	rm -rf $(SPEED_SRC).new
 	mkdir -p $(SPEED_SRC).new
 	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(SPEED_SRC).new
