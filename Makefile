@@ -87,45 +87,80 @@ ci:
 	$(MAKE) eco-ci
 	$(MAKE) speed-ci
 	$(MAKE) eco2-ci
+	$(MAKE) compact-ci
 	@echo "ci: all stages passed"
 
 # FULL SIGN-OFF
-# Rebuilds the block to GDS and its hand-off views, runs the project's own checks on the routed
-# design with their bad inputs, then the sign-off command on everything: release 1.0, ECO 1 on
-# its database (release 1.1), the 1.1 GHz layout (release 1.2) and ECO 2 on its database
-# (release 1.3). `make release` is the
-# same run under the release bars. Both compare the figures with runs/signoff.csv, which a run
-# of its own writes: make signoff SIGNOFF_FLAGS=--record.
+# Rebuilds every level to GDS and its hand-off views, runs the project's own checks on the
+# routed designs with their bad inputs, then the sign-off command on each: release 1.0, ECO 1 on
+# its database (release 1.1), the 1.1 GHz layout (release 1.2), ECO 2 on its database (release
+# 1.3) and the compact derivative (release 1.4). `make release` is the same run under the
+# release bars. Both compare the figures with runs/signoff.csv, which a run of its own writes:
+# make signoff SIGNOFF_FLAGS=--record.
+#
+# Three lanes run side by side, each at THREADS threads: 1.0 and ECO 1, 1.2 and ECO 2, and the
+# compact derivative. The three layouts come first, so that the 1.2 lane finds the routed 1.0
+# database and abstract that it compares with. Inside a lane every step runs alone (-j1), and
+# each lane's output is printed when it ends.
+# A run with --record rewrites runs/signoff.csv once a level, so it keeps to one lane.
 SIGNOFF_FLAGS ?=
+LANES ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,3)
+LANE_MAKE = $(MAKE) -j1
+
+.PHONY: signoff-layouts layout-1_0 layout-1g1 layout-compact lane-1_0 lane-1g1 lane-compact
 
 signoff:
-	$(MAKE) final
-	$(MAKE) check-floorplan CHECK_DB=$(PD_DIR)/8_final.odb
-	$(MAKE) check-floorplan-bad
-	$(MAKE) check-bitslice-bad
-	$(MAKE) xcheck
-	$(MAKE) xcheck-bad
-	$(MAKE) scan-sim SCAN_NETLIST=$(PD_DIR)/8_final.v SCAN_DIR=$(BUILD)/scan_sim_final
-	$(MAKE) scan-sim-bad
-	$(MAKE) bench-nummad5
-	$(MAKE) handoff
-	$(MAKE) handoff-bad
+	$(MAKE) -j $(LANES) -Orecurse signoff-layouts
+	$(MAKE) -j $(LANES) -Orecurse lane-1_0 lane-1g1 lane-compact
+
+signoff-layouts: layout-1_0 layout-1g1 layout-compact
+
+layout-1_0:
+	$(LANE_MAKE) final handoff
+
+layout-1g1:
+	$(LANE_MAKE) speed
+
+layout-compact:
+	$(LANE_MAKE) compact
+
+lane-1_0:
+	$(LANE_MAKE) final
+	$(LANE_MAKE) check-floorplan CHECK_DB=$(PD_DIR)/8_final.odb
+	$(LANE_MAKE) check-floorplan-bad
+	$(LANE_MAKE) check-bitslice-bad
+	$(LANE_MAKE) xcheck
+	$(LANE_MAKE) xcheck-bad
+	$(LANE_MAKE) scan-sim SCAN_NETLIST=$(PD_DIR)/8_final.v SCAN_DIR=$(BUILD)/scan_sim_final
+	$(LANE_MAKE) scan-sim-bad
+	$(LANE_MAKE) bench-nummad5
+	$(LANE_MAKE) handoff
+	$(LANE_MAKE) handoff-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pfu -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks
-	$(MAKE) eco-except
-	$(MAKE) eco-bench
-	$(MAKE) eco-mutants
+	$(LANE_MAKE) eco-checks
+	$(LANE_MAKE) eco-except
+	$(LANE_MAKE) eco-bench
+	$(LANE_MAKE) eco-mutants
 	$(SIGNOFF) run signoff/pfu_eco1.toml --out $(BUILD)/signoff/pfu_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) speed-checks
-	$(MAKE) speed-bench
-	$(MAKE) speed-mutants
+
+lane-1g1:
+	$(LANE_MAKE) speed-checks
+	$(LANE_MAKE) speed-bench
+	$(LANE_MAKE) speed-mutants
 	$(SIGNOFF) run signoff/pfu_1g1.toml --out $(BUILD)/signoff/pfu_1g1 -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco2-checks
-	$(MAKE) eco2-saturation
-	$(MAKE) eco2-bench
-	$(MAKE) eco2-mutants
-	$(MAKE) eco2-synth
+	$(LANE_MAKE) eco2-checks
+	$(LANE_MAKE) eco2-saturation
+	$(LANE_MAKE) eco2-bench
+	$(LANE_MAKE) eco2-mutants
+	$(LANE_MAKE) eco2-synth
 	$(SIGNOFF) run signoff/pfu_1g1_eco2.toml --out $(BUILD)/signoff/pfu_1g1_eco2 -j $(THREADS) $(SIGNOFF_FLAGS)
+
+lane-compact:
+	$(LANE_MAKE) compact-checks
+	$(LANE_MAKE) compact-saturation
+	$(LANE_MAKE) compact-bench
+	$(LANE_MAKE) compact-synth
+	$(SIGNOFF) run signoff/pfu_compact.toml --out $(BUILD)/signoff/pfu_compact -j $(THREADS) $(SIGNOFF_FLAGS)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -8,11 +8,15 @@ COMPACT_SRC := $(COMPACT_DIR)/src
 COMPACT_BUILD = $(abspath $(COMPACT_DIR))
 COMPACT_MAKE = $(MAKE) -C $(COMPACT_SRC) BUILD=$(COMPACT_BUILD) THREADS=$(THREADS)
 
-.PHONY: compact-src compact-synth
+.PHONY: compact-src compact-copy compact-synth
 
 # Patched copy
 # As for the other copies, the new copy replaces the old one only where its content differs.
 compact-src:
+	@mkdir -p $(COMPACT_DIR)
+	flock $(COMPACT_DIR)/copy.lock $(MAKE) --no-print-directory -j1 compact-copy
+
+compact-copy:
 	rm -rf $(COMPACT_SRC).new
 	mkdir -p $(COMPACT_SRC).new
 	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(COMPACT_SRC).new
