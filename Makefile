@@ -38,6 +38,7 @@ docs:
 
 # OWN CHECKS OF NETLISTS
 -include tests/tests.mk
+-include tests/latency/latency.mk
 
 # ECO 1 ON THE RELEASED DATABASE
 -include eco/eco.mk

@@ -469,9 +469,10 @@ at the head of the retire queue.
 
 A hit with no backpressure and no earlier miss in the retire queue is in the
 output register at edge 7, seven cycles after its lookup starts, against the
-bound of 9. The testbench counts the edges from the one at which the tag SRAMs
-capture the lookup's set index to the one that loads its setup into the output
-register, after which ``rs_valid`` is high. Issue is in order at one per cycle,
+bound of 9. The count runs from the edge at which the tag SRAMs capture the
+lookup's set index to the edge that loads its setup into the output register,
+after which ``rs_valid`` is high. A probe bound into the testbench of each
+release measures it (``make hit-latency``). Issue is in order at one per cycle,
 so a backlog left by earlier misses persists while hits keep arriving, and such
 hits take longer than 9 cycles. The requirement exempts hits behind an earlier
 miss.
@@ -487,6 +488,13 @@ walker does not wait for ``rlast``, and W counts from the handshake of beat 0.
 The first setup of an isolated block whose IDs all hit is therefore on
 ``rs_valid`` no later than W + 7 = 11 cycles after that beat handshake, against
 the bound W + 9 = 13.
+
+The testbench checks the bound at the ports. It counts from the ``rlast``
+handshake of the list block and takes W as 3, so it holds every such hit to 12
+cycles, one less than the bound. From ``rlast`` the walker takes 3 cycles only
+when beat 1 follows beat 0 at once, so the worst count is 4 + 7 = 11. The
+figure that the 1.3 testbench prints is that count less 3, which is 8, one
+cycle above the hit latency. The 1.4 testbench subtracts 4 and prints 7.
 
 ``NUM_MAD`` is a top parameter from 5 to 10. ``SETUP_CYCLES`` is 1 at 10 and 2
 below. With 2, each multiply-add unit computes two products in consecutive
