@@ -104,3 +104,17 @@ compact-saturation: compact-src
 # The sign-off command's RTL checks of the patched copy, for CI
 compact-ci: compact-src
 	$(SIGNOFF) run signoff/pfu_compact.toml --only lock,design,bench --out $(BUILD)/signoff_compact_ci -j $(THREADS)
+
+# PICTURES
+# The routed block, and its routing congestion as the global router sees the routed design
+COMPACT_CONGESTION_TOOL ?= openroad -gui
+
+$(COMPACT_DIR)/pd/congestion.png: $(COMPACT_DIR)/pd/8_final.odb flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(COMPACT_DIR)/pd/8_final.def IMAGE=$@ IMAGE_WIDTH=480 \
+	  $(COMPACT_CONGESTION_TOOL) flow/congestion_picture.tcl > $(COMPACT_DIR)/pd/congestion.log 2>&1 || \
+	  { tail -n 5 $(COMPACT_DIR)/pd/congestion.log; exit 1; }
+	@test -s $@ || { echo "no picture was written"; exit 1; }
+	@! grep -q 'GUI-0066' $(COMPACT_DIR)/pd/congestion.log || { echo "the heat map was empty"; exit 1; }
+
+.PHONY: compact-pictures
+compact-pictures: compact $(COMPACT_DIR)/pd/congestion.png

@@ -63,6 +63,28 @@ pfu_1g1_eco2,setup_slack_ns,0.023876
 pfu_1g1_eco2,synth_cells,33385
 pfu_1g1_eco2,timed_endpoints,39994
 pfu_1g1_eco2,wire_length_um,429018
+pfu_compact,bench_cycles,7395
+pfu_compact,bench_hit_latency_cycles,7
+pfu_compact,bench_hit_setups_per_kcycle,1000
+pfu_compact,bench_hit_window_end_ns,7094
+pfu_compact,bench_hit_window_start_ns,1894
+pfu_compact,bench_short_tile_1_setups_per_kcycle,37
+pfu_compact,bench_short_tile_2_setups_per_kcycle,75
+pfu_compact,bench_short_tile_4_setups_per_kcycle,148
+pfu_compact,bench_short_tile_8_setups_per_kcycle,293
+pfu_compact,cell_area_um2,6328.73
+pfu_compact,core_area_um2,21002.2
+pfu_compact,die_area_um2,21636.8
+pfu_compact,excepted_endpoints,1226
+pfu_compact,exceptions,54
+pfu_compact,hold_slack_ns,0.008678
+pfu_compact,max_delays_ns,4.9
+pfu_compact,period_ns,1
+pfu_compact,power_mw,61.952
+pfu_compact,setup_slack_ns,0.0283
+pfu_compact,synth_cells,32989
+pfu_compact,timed_endpoints,39994
+pfu_compact,wire_length_um,399172
 pfu_eco1,bench_cycles,7395
 pfu_eco1,bench_hit_setups_per_kcycle,1000
 pfu_eco1,bench_hit_window_end_ns,7094
