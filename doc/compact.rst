@@ -320,3 +320,42 @@ placement blockage or any routing obstruction of its own on M1 to M4. The
 SRAMs' own obstructions in their LEFs are not the block's and do not count. The
 spare check keeps the spares clear of the macros and their halos, and the
 abstract has no opening.
+
+Results
+-------
+
+Run 19_layout_compact built this plan and signed it off with ``--record``
+(SIGNOFF PASS, 28 checks). The figures against the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - plan
+     - run 19
+   * - die
+     - 21,636.8 um^2
+     - 21,636.8 um^2 (goal at most 22,100)
+   * - utilization placed, final
+     - about 71.8 %, 73.0 %
+     - 71.67 %, 73.06 %
+   * - rows full after routing
+     - about 58 %
+     - 58.49 %
+   * - static drop, worse rail
+     - about 1.6 % (estimate)
+     - 1.71 % (estimate)
+   * - setup at SS, hold at FF (sign-off)
+     - no new long path
+     - +28.3 ps (second rebase stage), +8.7 ps
+   * - scan chains
+     - about 757 flops
+     - 755 to 757
+
+The drop is 0.1 points above the estimate, partly because the block draws
+61.95 mW against the 60.3 mW that the estimate scaled. The first two trials
+of run 18_compact_trials decided the bit-slice columns and the east pin
+pitch, and the review moved ``u_fill1`` to MY (doc/design_review.rst, c4),
+which took the die above 100 % of routable demand at placement from 2.2 % to
+0.7 %.

@@ -650,3 +650,75 @@ clears it and adds what it read; the beats counted between the sample of the
 snapshot that the read returns and the clear edge are lost to that total
 (doc/interface.rst in the 1.3 copy, section Saturation).
 
+
+
+Release 1.4: the compact outline
+--------------------------------
+
+Release 1.4 (``pfu_compact``) is a derivative for GPU tops that place the
+thermal sensor and process monitor outside the block and offer a slot of
+1.25:1. It has the function, ports, clocks, modes, port budgets and software
+rules of release 1.3 at 1.0 GHz, in an outline of its own (doc/compact.rst).
+A top built for 1.0 to 1.3 needs a new floorplan for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - die
+     - 164.214 x 131.760 um (21,636.8 um^2); the core sits 1.08 um inside
+       on every side
+   * - north pins
+     - 381, ``m_axi_`` and ``tc_`` on M5, at the x of release 1.0 (2.028 to
+       149.388 um)
+   * - west pins
+     - 112, ``ahb_``, clocks, resets and scan on M4; the lower half at 1.0's
+       heights, the upper half 3.792 um lower (2.028 to 129.660 um)
+   * - east pins
+     - 546, ``rs_`` on M4 in 1.0's order from ``rs_data[0]`` at the south;
+       325 pins 0.240 um apart from 9.516 to 87.276 um and 221 pins 0.192 um
+       apart from 87.516 to 129.756 um
+   * - south pins
+     - none
+   * - supply pins
+     - ``VDD`` and ``VSS``, the M9 straps (pairs 11.087 um apart)
+
+Every pin is FIXED and comes from ``compact/flow/pins.csv``. The east pins
+no longer span the middle of the edge as in 1.0: the rasterizer's wires meet
+them between 9.5 and 129.8 um, and run straight if the rasterizer keeps the
+bit order.
+
+The block has no keep-out and no corridor. Its abstract therefore has no
+opening, and M1 to M4 are closed over the whole block, as for any block
+without them. The hand-off target stops if the block holds a blockage or an
+M1 to M4 obstruction of its own, and the abstract check compares every pin
+with the compact pin table. In the place of the keep-out the top must
+provide:
+
+* a site for the sensor and monitor outside every ``pfu_compact`` instance,
+  at the hot spot that the GPU's thermal plan gives, since none of the four
+  instances can hold them,
+* their wiring and supply in the top's own layers and area, clear of the
+  block's outline on every layer, because the block uses M1 to M9 over all
+  of it,
+* any thermal margin that the sensor's new distance from the block needs.
+  The block itself draws about 62 mW at the workload, 1.6 mW more than 1.1
+  (doc/release_notes.rst, Release 1.4).
+
+``make compact-checks`` writes the views into build/compact/handoff, the same
+set as 1.0's at 1.0 ns: ``pfu.gds``, ``pfu.lef``, ``pfu_ss.lib`` and
+``pfu_ff.lib`` (each written in a session of its own from an SDC without
+``set_driving_cell``), ``pfu.v``, ``pfu.spef``, ``pfu_func.sdc``,
+``pfu_shift.sdc``, ``pfu_pins.csv`` and ``pfu_model_arcs.txt``. They pass
+the checks listed above, except that the abstract is held to having no
+opening and to the compact pin table. The ``clk`` tree adds about 239 ps at SS from
+the clock pin to the registers (sign-off, run 19_layout_compact), and the top
+balances its tree to the latency in the views.
+
+The block's own static drop is 1.71 % on the worse rail (run
+19_layout_compact, estimate), against 1.23 % in 1.0, because its 15 strap
+pairs carry what 20 carried there. The top has 1.29 % per rail left, and
+must land its grid on every strap of both rails. Scan has twelve chains of
+755 to 757 flops, connected as in 1.0.

@@ -1,6 +1,89 @@
 Inishbofin-PFU release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 is a compact derivative of release 1.3, level ``pfu_compact``,
+for GPU tops that place the thermal sensor and process monitor outside the
+block and offer a slot of 1.25:1. It has the function of release 1.3 at 1.0
+GHz, the saturating error count included, in a new outline of 164.214 x
+131.760 um (21,636.8 um^2), 25.9 % below the 29,218 um^2 of release 1.0, with
+no keep-out and no corridor. It is a new layout, not an ECO. doc/compact.rst
+is the plan, doc/design_review.rst holds its review, and runs 18 and 19
+record the floorplan trials and the layout. The release is commit 1b1751c and
+its release run 21_release_1_4 (runs/21_release_1_4.rst), which rebuilt
+releases 1.0 to 1.3 as well and signed off all five levels.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* The outline is sized at 70 % utilization and 1.25:1 from the first
+  synthesis of the 1.3 RTL at 1.0 ns. The fill SRAMs stand in a column
+  between the data pairs, and the bit-slice columns run over the east pair.
+* The east pins keep 1.0's order and edge but move up and closer: 0.192 um
+  apart beside the rows above the data SRAMs and 0.240 um apart below. The
+  north and west pins keep 1.0's places, the upper west ones 3.792 um lower.
+  Every pin is FIXED (compact/flow/pins.csv, compact/pin_table.py).
+* ``clk`` is 1,000 ps again, and so is every bound of one core period.
+* The abstract has no opening, and the floorplan check fails on any blockage
+  or M1 to M4 obstruction of the block.
+* The bench prints the hit latency from the tag read, 7 cycles.
+
+The RTL, throughput, software rules, scan chains and port budgets are those of
+1.3 at 1.0 GHz. RTL, pins and views of releases 1.0 to 1.3 are unchanged.
+
+Delivered
+~~~~~~~~~
+
+``make compact-checks`` writes the views from the 1.4 database into
+build/compact/handoff and checks each one at 1.0 ns, the abstract against the
+compact pin table. Figures are those of run 19_layout_compact (sign-off,
+estimates where SRAM views or power are involved):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - setup at SS, TT, FF
+     - +28.3, +172.4, +225.9 ps
+   * - hold at FF, SS
+     - +8.7, +16.6 ps
+   * - die, utilization after routing
+     - 21,636.8 um^2, 73.06 % of the core
+   * - cells synthesized, placed
+     - 32,989, 42,012
+   * - SLVT share
+     - 3.41 %
+   * - power at the workload
+     - 61.95 mW (1.1: 60.4 mW)
+   * - static drop
+     - 1.71 %
+   * - total wire length
+     - 399,172 um (1.1: 435,083 um)
+
+Power is 1.6 mW (2.7 %) above 1.1's at the same frequency, although the wires
+are 8.3 % shorter. Sign-off's power per instance (run 21_release_1_4, levels
+``pfu_eco1`` and ``pfu_compact``) puts the difference in three places: +0.92
+mW in the unnamed logic and repair buffers, +0.49 mW in the clock tree (523
+tree cells against 403, feeding the 52 spare flops as well) and +0.18 mW in
+the units' registers, most of it the R input buffer, which 1.2 made load its
+free slot in every cycle. The SRAMs draw the same 28.6 mW. The logic rise comes
+with the RTL of 1.2 and 1.3, not with the outline: 1.2's own layout, scaled to
+1.0 GHz, draws 8.65 mW in that logic against 1.1's 6.89 mW.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The area goal is met with 463 um^2 to spare. The rows are 58 % full after
+  routing against 33 % in 1.0, so a later change has less room for repair.
+* The static drop of the block rises to 1.71 %, which leaves the top 1.29 %.
+* Setup margin at SS is +28.3 ps, on the second rebase stage, as in 1.1.
+* Those of 1.3 but for the keep-out and corridor, which this release does
+  not have.
+
 Release 1.3
 -----------
 
@@ -28,9 +111,11 @@ What changed from 1.2
   held. Setup at SS is +23.9 ps (1.2: +42.4 ps), on the counter's new path.
 * The bench gains a saturation run, which preloads the counters near 2^32,
   and the 1.2 and 1.3 benches a case that reaches the retire unit's head
-  loaded from an arriving result at 909 ps. The bench prints the worst hit
-  latency: 8 cycles at 909 ps at ``NUM_MAD`` = 10 and at 5, against the bound
-  of 9.
+  loaded from an arriving result at 909 ps. The bench prints a latency figure
+  of 8 at 909 ps at ``NUM_MAD`` = 10 and at 5. That is its worst count from
+  the list block's last beat less 3, one cycle above the hit latency, because
+  the walker takes 4 cycles from that beat. The hit latency from the tag read
+  is 7 cycles, against the bound of 9 (latency probe, run 20_hit_latency).
 
 Ports, pins, the abstract, timing targets, throughput, scan chains and every
 other register are as in 1.2.

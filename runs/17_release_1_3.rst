@@ -55,7 +55,8 @@ Figures of ``pfu_1g1_eco2``
    * - mutants of the draw, all and control
      - 29 of 30, 19 of 20
    * - hit latency and throughput (bench)
-     - 8 cycles at worst; 1000 setups per 1000 cycles
+     - 8 cycles at worst (the bench's figure, one cycle high; 7 from the tag
+       read, run 20_hit_latency); 1000 setups per 1000 cycles
 
 The figures equal run 16_eco2_held's record. Sign-off's coverage of
 ``pfu_1g1`` in this run is also 100 % of lines and branches.
@@ -74,7 +75,7 @@ Own checks of release 1.3, each of which also failed on its bad input:
 * the wiring comparison (22 nets changed, 0 outside the touched ones), the
   netlist comparison and the mask list (V1 to V4 and M2 to M5 changed)
 * the saturation run, and the bench at 0.909 ns at ``NUM_MAD`` = 10 and 5
-  with a worst hit latency of 8 cycles
+  with a printed hit latency of 8 cycles (one cycle high, run 20_hit_latency)
 * the mutant run of the changed lines: 12 mutants, 11 caught, 1 equivalent form listed
 
 Not run: the model checks (``make model``), as for earlier releases.

@@ -16,3 +16,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cor
 15_eco2,2026-12-23,d4ac523,metal-only ECO on the routed 1.2 database and sign-off of pfu_1g1_eco2 (SIGNOFF PASS with --record),+23.3,0,+10.7 (FF),0,0,28464,41147,ECO 2 saturating error count; 10 spares of g10; 0 cells added removed resized or moved; 22 nets rerouted; masks V1-V6 and M2-M7; coverage 100/100; release run not made
 16_eco2_held,2026-12-23,63a1c41,ECO 2 stage with the other wires held and sign-off of pfu_1g1_eco2 (SIGNOFF PASS with --record),+23.9,0,+10.7 (FF),0,0,28464,41147,detailed route of the 22 touched nets with M5 on top and 43435 nets held; masks V1-V4 and M2-M5; coverage 100/100; not a release run
 17_release_1_3,2026-12-23,91b6106,make release from a clean clone: SIGNOFF PASS under --release for pfu pfu_eco1 pfu_1g1 and pfu_1g1_eco2,+23.9,0,+10.7 (FF),0,0,28464,41147,release 1.3; lock and record pass; 1.0 and 1.2 DEFs byte-identical; ECO 2 DEF equal to run 16; 183 min
+18_compact_trials,2026-12-23,7060ec5,floorplan trials of pfu_compact to detailed route,+22.1 (trial 3 at global route),0,,0 (trial 3),0 (trial 3),21002,,columns in a 16 um strip stopped the bit-slice stage; east pins two tracks apart overflowed global route; 1.0's pitch beside the open rows routed clean
+19_layout_compact,2026-12-23,1b1751c,layout of pfu_compact and its sign-off (SIGNOFF PASS with --record),+28.3,0,+8.7 (FF),0,0,21002,42012,die 21636.8 um2 (goal 22100); 73.06% of the core; 61.95 mW; drop 1.71%; wire 399172 um; coverage 100/100; not a release run
+20_hit_latency,2026-12-24,c44b331,hit latency probe in the benches of releases 1.0 to 1.4 at NUM_MAD 10 and 5 and at 1.0 and 0.909 ns,,,,,,,,7 cycles from the tag read in every release and configuration; the 1.3 bench prints 8 (one cycle high); the 1.4 bench prints 7; the check fails on a bound of 6 and on a design with no hit
+21_release_1_4,2026-12-24,1b1751c,make release from a clean clone: SIGNOFF PASS under --release for pfu pfu_eco1 pfu_1g1 pfu_1g1_eco2 and pfu_compact,+28.3 (compact),0,+8.7 (FF compact),0,0,21002 (compact),42012 (compact),release 1.4; three lanes side by side; 126.6 min; lock and record pass; 1.0 and 1.2 DEFs byte-identical; ECO 2 figures equal to record; compact DEF equal to run 19

@@ -16,7 +16,9 @@ doc/speed_1g1.rst) is the function of 1.1 laid out anew at 1.1 GHz, as a
 drop-in for the outline, pins and abstract of 1.0, with spare cells for
 metal-only changes. Release 1.3 (level `pfu_1g1_eco2`, doc/eco2.rst) makes
 the error count saturate, as a metal-only ECO of the routed 1.2 database that
-uses ten of those spares.
+uses ten of those spares. Release 1.4 (level `pfu_compact`, doc/compact.rst)
+is the function of 1.3 at 1.0 GHz in a compact outline at 70 % utilization,
+for GPU tops that keep the thermal sensor outside the block.
 
 ![Routed layout](runs/layout.png)
 
@@ -35,6 +37,13 @@ macro places and pins.
 Release 1.3 around spare group g10 (x 5 to 45 um, y 78 to 132 um): the ten
 spares that ECO 2 uses and the 22 nets it routed again are highlighted.
 
+![Routed layout of release 1.4](runs/layout_compact.png)
+
+The routed block of release 1.4, 164.2 x 131.8 um: the data SRAM pairs on the
+south edge with the fill SRAMs in a column between them and the tag SRAMs
+above, and the bit-slice columns over the east pair. Its routed congestion is
+in runs/congestion_compact.png.
+
 ## Targets and results
 
 Figures of release 1.1 are those of run 10_release_1_1 (commit 4a85abb,
@@ -46,46 +55,51 @@ same kind of run, which rebuilt all three releases), equal to the record of
 run 13 in runs/signoff.csv, unless the row says otherwise. Figures of release
 1.3 are those of run 17_release_1_3 (commit 91b6106, the same kind of run,
 which rebuilt all four releases), equal to the record of run 16_eco2_held in
-runs/signoff.csv. SRAM timing, power
-and drop rest on the typical-only SRAM views and are estimates.
+runs/signoff.csv. Figures of release 1.4 are those of run 21_release_1_4
+(commit 1b1751c, the same kind of run, which rebuilt all five releases), equal to
+the record of run 19_layout_compact. The hit latency of every release is that
+of run 20_hit_latency. SRAM timing, power and drop rest on the typical-only
+SRAM views and are estimates.
 
-| target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) |
-|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF | setup +23.9 ps at SS (the new path), +127.8 at TT, +171.2 at FF |
-| hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +10.7 ps at FF, +29.9 ps at SS |
-| fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check | the same | the same |
-| scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes | 757 in chain 0 with the lockup latch, 755 to 757 in the others; shift slack +782 ps; shift simulation passes | chains of 1.2, unchanged; shift simulation of the ECO netlist passes |
-| port budgets (AXI 550/500, tile command 400, rasterizer 400/350, AHB 1,100 ps) | sdc and constrained checks pass | the same budgets in ps; sdc and constrained checks pass | as 1.2; sdc and constrained checks pass |
-| one setup per cycle on hits | 1000 setups per 1000 cycles at 200 cycles of list latency (workload run) | 1000 per 1000 at 200 cycles (182 ns) | 1000 per 1000 at 200 cycles |
-| hit at the port at most 9 cycles after its lookup starts | 7 cycles; checked at the ports in every run | within the bound in every run; 7 cycles by the pipeline of 1.1, which 1.2 keeps | 8 cycles at worst at 909 ps, at NUM_MAD = 10 and at 5 (bench figure) |
-| SLVT at most 25 % of cells | 3.6 % (own floorplan check) | 5.20 % | 5.20 % |
-| ECO 1 on the routed 1.0 database: no 1.0 cell moved, at most 900 cells added and 2,800 nets rerouted | 0 moved, 703 added, 271 removed, 0 resized, 2,051 nets rerouted | not an ECO: a new layout | ECO 2 on the routed 1.2 database (issue of release 1.3): 0 added, removed, resized and moved; 22 nets rerouted, at most 400 |
-| drop-in for release 1.0 (issue of release 1.2) | ports, pins, pin order, outline and placement as 1.0 but the listed cells | ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.0's (own check, 0 differences) | base layers, clock tree, ports, pins, pin order and outline as 1.2; grid layers M8, M9, V7, V8 unchanged (sign-off frozen check); masks V1 to V4 and M2 to M5 differ (own mask list) |
-| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing | the same die; 55.79 % after routing, spares included | the same die and cells; 55.79 % |
-| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) | 41,147 placed (33,578 synthesized), 416 spares and 52 tie cells among them | 41,147 placed, 406 spares left |
-| signals on M1 to M7, grid on M8 and M9 | routing check passes; own layer check passes | the same | the same |
-| static IR drop at most 3 % per rail | 1.23 % of the block, fed over its M9 pins; the top has 1.77 % | 1.68 %; the top has 1.32 % | 1.68 % |
-| keep-out and sensor corridor closed to cells and M1 to M4, open in the abstract | no instance, row or M1 to M4 shape inside, after routing; abstract check passes (own checks) | the same | the same |
-| bit-slice registers traced from the data SRAMs to the port, fixed in their columns | 4,289 traced, 0 off their columns after routing (own check) | 4,289 traced from the 1.2 netlist, 0 off after routing | 0 off after the ECO |
-| DRC and LVS | 0 judged DRC markers, 0 router violations; LVS passes | the same | the same |
-| hand-off views, each with a check | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode, pin order; all checks pass and fail on their bad inputs | the same views at 909 ps; all checks pass and fail on their bad inputs | the same views at 909 ps from the ECO database; all checks pass and fail on their bad inputs |
-| power at the workload | 60.4 mW, of which 38.9 mW is the SRAMs' stated power | 67.5 mW | 67.5 mW |
+| target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) | 1.4 compact at 1.0 GHz |
+|---|---|---|---|---|
+| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF | setup +23.9 ps at SS (the new path), +127.8 at TT, +171.2 at FF | 1,000 ps: setup +28.3 ps at SS, +172.4 at TT, +225.9 at FF |
+| hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +8.7 ps at FF, +16.6 ps at SS |
+| fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check | the same | the same | the same |
+| scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes | 757 in chain 0 with the lockup latch, 755 to 757 in the others; shift slack +782 ps; shift simulation passes | chains of 1.2, unchanged; shift simulation of the ECO netlist passes | 755 to 757 flops a chain, the lockup latch in chain 0; shift slack +781 ps; shift simulation of the routed netlist passes |
+| port budgets (AXI 550/500, tile command 400, rasterizer 400/350, AHB 1,100 ps) | sdc and constrained checks pass | the same budgets in ps; sdc and constrained checks pass | as 1.2; sdc and constrained checks pass | as 1.0 in ps; sdc and constrained checks pass |
+| one setup per cycle on hits | 1000 setups per 1000 cycles at 200 cycles of list latency (workload run) | 1000 per 1000 at 200 cycles (182 ns) | 1000 per 1000 at 200 cycles | 1000 per 1000 at 200 cycles |
+| hit at the port at most 9 cycles after its lookup starts | 7 cycles from the tag read at NUM_MAD = 10 and 5, at 1.0 and 0.909 ns (latency probe, run 20_hit_latency); the bench checks the bound at the ports in every run | 7 cycles (latency probe, run 20_hit_latency) | 7 cycles (latency probe, run 20_hit_latency); the bench's figure of 8 counts from the list block's last beat and is one cycle high | 7 cycles (latency probe, run 20_hit_latency, and the bench's figure) |
+| SLVT at most 25 % of cells | 3.6 % (own floorplan check) | 5.20 % | 5.20 % | 3.41 % |
+| ECO 1 on the routed 1.0 database: no 1.0 cell moved, at most 900 cells added and 2,800 nets rerouted | 0 moved, 703 added, 271 removed, 0 resized, 2,051 nets rerouted | not an ECO: a new layout | ECO 2 on the routed 1.2 database (issue of release 1.3): 0 added, removed, resized and moved; 22 nets rerouted, at most 400 | not an ECO: a new layout |
+| drop-in for release 1.0 (issue of release 1.2) | ports, pins, pin order, outline and placement as 1.0 but the listed cells | ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.0's (own check, 0 differences) | base layers, clock tree, ports, pins, pin order and outline as 1.2; grid layers M8, M9, V7, V8 unchanged (sign-off frozen check); masks V1 to V4 and M2 to M5 differ (own mask list) | not a drop-in: an outline and pin table of its own, every pin FIXED and in place (own floorplan check, 1,039 of 1,039) |
+| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing | the same die; 55.79 % after routing, spares included | the same die and cells; 55.79 % | a target of its own (issue of release 1.4): 70 % and 1.25 to 1, die at most 22,100 um2; die 164.214 x 131.760 um, 21,636.8 um2 (goal passes); 73.06 % of the core after routing |
+| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) | 41,147 placed (33,578 synthesized), 416 spares and 52 tie cells among them | 41,147 placed, 406 spares left | 42,012 placed (32,989 synthesized), 416 spares and 52 tie cells among them |
+| signals on M1 to M7, grid on M8 and M9 | routing check passes; own layer check passes | the same | the same | the same |
+| static IR drop at most 3 % per rail | 1.23 % of the block, fed over its M9 pins; the top has 1.77 % | 1.68 %; the top has 1.32 % | 1.68 % | 1.71 % |
+| keep-out and sensor corridor closed to cells and M1 to M4, open in the abstract | no instance, row or M1 to M4 shape inside, after routing; abstract check passes (own checks) | the same | the same | none in this outline (issue of release 1.4); no blockage or M1 to M4 obstruction of the block (own check); abstract without opening |
+| bit-slice registers traced from the data SRAMs to the port, fixed in their columns | 4,289 traced, 0 off their columns after routing (own check) | 4,289 traced from the 1.2 netlist, 0 off after routing | 0 off after the ECO | 4,289 traced, 0 off after routing |
+| DRC and LVS | 0 judged DRC markers, 0 router violations; LVS passes | the same | the same | the same |
+| hand-off views, each with a check | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode, pin order; all checks pass and fail on their bad inputs | the same views at 909 ps; all checks pass and fail on their bad inputs | the same views at 909 ps from the ECO database; all checks pass and fail on their bad inputs | the same views at 1.0 ns, the abstract against the compact pin table; all checks pass and fail on their bad inputs |
+| power at the workload | 60.4 mW, of which 38.9 mW is the SRAMs' stated power | 67.5 mW | 67.5 mW | 61.95 mW |
 
 ## Status
 
-Release 1.3 (doc/release_notes.rst), commit 91b6106, signed off: run
-17_release_1_3, `make release` from a clean clone beside the locked limits,
-gave SIGNOFF PASS under the release bars for all four levels, `pfu` (release
-1.0, rebuilt), `pfu_eco1` (release 1.1), `pfu_1g1` (release 1.2, rebuilt) and
-`pfu_1g1_eco2` (ECO 2, release 1.3), with signoff/pending empty and `lock`
-and `record` passing. The routed DEFs of releases 1.0 and 1.2 came out
-byte-identical to their releases, and the project's own checks passed on all
-four and failed on their bad inputs (runs/signoff_pass.txt).
+Release 1.4 (doc/release_notes.rst), commit 1b1751c, signed off: run
+21_release_1_4, `make release` from a clean clone beside the locked limits,
+gave SIGNOFF PASS under the release bars for all five levels, `pfu` (release
+1.0, rebuilt), `pfu_eco1` (release 1.1), `pfu_1g1` (release 1.2, rebuilt),
+`pfu_1g1_eco2` (ECO 2, release 1.3) and `pfu_compact` (release 1.4), with
+signoff/pending empty and `lock` and `record` passing, in 126.6 minutes. The
+routed DEFs of releases 1.0 and 1.2 came out byte-identical to their releases,
+the ECO 2 DEF with every figure equal to its record, and the project's own
+checks passed on all five and failed on their bad inputs
+(runs/signoff_pass.txt).
 
-Release 1.2 is commit 0f5b2bd (run 14_release_1_2), release 1.1 commit
-4a85abb (run 10_release_1_1) and release 1.0 commit 7228922 (run
-08_release). The block is flat, so there is no hierarchy to time
-flat.
+Release 1.3 is commit 91b6106 (run 17_release_1_3), release 1.2 commit
+0f5b2bd (run 14_release_1_2), release 1.1 commit 4a85abb (run
+10_release_1_1) and release 1.0 commit 7228922 (run 08_release). The block is
+flat, so there is no hierarchy to time flat.
 
 The 1.0 RTL is frozen at commit a428e45 (doc/spec.rst, RTL freeze), the 1.1
 RTL is that RTL with eco/eco1.patch, and the 1.2 RTL is the 1.1 RTL with
@@ -99,7 +113,9 @@ caught and one, an equivalent form, is listed (eco/eco2_mutants.txt). The sign-o
 draw leaves survivors within its bars, which doc/spec.rst and
 doc/release_notes.rst explain. Of the 32 mutants of the 1.1 lines, 27 are
 caught and five listed; of the 28 of the 1.2 lines, 21 are caught and seven
-listed (eco/eco1_mutants.txt, speed/pfu_1g1_mutants.txt).
+listed (eco/eco1_mutants.txt, speed/pfu_1g1_mutants.txt). Release 1.4 keeps the
+1.3 RTL unchanged, so it has no changed lines to draw from, and sign-off's
+coverage of `pfu_compact` is 100 % of lines and branches (run 21_release_1_4).
 
 Open points, none of which the sign-off command judges:
 
@@ -117,6 +133,15 @@ Open points, none of which the sign-off command judges:
   long net that the ECO moves had wire on all eight, so fewer would need its
   old wire kept in part and cut by hand, which was not tried (doc/eco2.rst,
   Results).
+- Release 1.4 meets its area goal with 463 um2 to spare, but its rows are
+  58 % full after routing against 33 % in 1.0, and its static drop of 1.71 %
+  leaves the top 1.29 % (doc/release_notes.rst, Release 1.4).
+- The hit latency probe (`make hit-latency`) runs on the RTL of each release
+  only, outside sign-off; the 1.3 bench's printed figure of 8 stays in its
+  record, because that bench is released.
+- Run 17 kept no hash of the ECO 2 DEF, so run 21 compared that layout by its
+  recorded figures and wiring; run 21's hashes of the ECO 2 and compact DEFs
+  stand in runs/21_release_1_4.rst for the next release.
 
 ## Using the repository
 
@@ -127,7 +152,7 @@ them runs each step and gives their versions.
 
 | command | what it does |
 |---|---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan, bit-slice, reset, scan and walker ready checks with their bad inputs, equivalence of the placed netlist to the RTL, the early sign-off, and sign-off's lock, design and bench checks of the patched copies of releases 1.1, 1.2 and 1.3 |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan, bit-slice, reset, scan and walker ready checks with their bad inputs, equivalence of the placed netlist to the RTL, the early sign-off, and sign-off's lock, design and bench checks of the patched copies of releases 1.1, 1.2, 1.3 and 1.4 |
 | `make bench` | the twelve testbench runs in Verilator (`make bench NUM_MAD=5` for five multiply-adds) |
 | `make model` | the two Murphi models of the protocol and the pipeline, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage into build/; a stage reruns when the content of its inputs changes |
@@ -136,8 +161,10 @@ them runs each step and gives their versions.
 | `make eco-checks` | the own checks and hand-off views of the ECO database in build/eco1 |
 | `make eco2`, `make eco2-checks` | release 1.3: ECO 2 on the routed 1.2 database in build/eco2, then its own checks, the comparisons with 1.2 (wiring, netlist, masks) and hand-off views at 909 ps in build/eco2/handoff; `make eco2-saturation` runs the counter limits |
 | `make speed`, `make speed-checks` | release 1.2: the patched copy in build/1g1/src laid out to GDS in build/1g1, then its own checks and hand-off views at 909 ps in build/1g1/handoff |
-| `make signoff` | release 1.0 from a clean checkout to GDS, its hand-off views and own checks with their bad inputs and the sign-off command on `pfu`, then ECO 1 with its checks, bench, mutant run on the changed lines and the sign-off command on `pfu_eco1`, then release 1.2 with the same and the sign-off command on `pfu_1g1`, then ECO 2 on the 1.2 database with its checks, saturation run, bench, mutant run and the sign-off command on `pfu_1g1_eco2` |
-| `make signoff SIGNOFF_FLAGS=--record` | the same, writing the sign-off figures to runs/signoff.csv, which later runs compare against |
+| `make compact`, `make compact-checks` | release 1.4: the patched copy in build/compact/src laid out to GDS in build/compact, then its own checks and hand-off views at 1.0 ns in build/compact/handoff; `make compact-bench` and `make compact-saturation` run its bench |
+| `make hit-latency` | the hit latency from the tag read in the bench of every release, at `NUM_MAD` = 10 and 5 and at 1.0 and 0.909 ns, outside CI and sign-off (about 25 minutes); `make hit-latency-bad` shows it failing |
+| `make signoff` | every level from a clean checkout to GDS, in three lanes side by side (`LANES`), each at `THREADS`: release 1.0 with its hand-off views, own checks and the sign-off command on `pfu`, then ECO 1 with its checks, bench, mutant run on the changed lines and `pfu_eco1`; release 1.2 with the same and `pfu_1g1`, then ECO 2 on the 1.2 database with its checks, saturation run, bench, mutant run and `pfu_1g1_eco2`; release 1.4 with its checks, saturation run, bench and `pfu_compact` |
+| `make signoff SIGNOFF_FLAGS=--record` | the same in one lane, writing the sign-off figures to runs/signoff.csv, which later runs compare against |
 | `make release` | the same under the sign-off command's release bars, where nothing may be open; run it from a clean clone beside the locked limits, so that the lock is compared (`MUTANT_JOBS` sets the mutant run's parallel builds) |
 
 The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7` and the
@@ -156,15 +183,17 @@ there. From a clean checkout they build everything.
 - doc/spec.rst: the specification, with the pipeline, memories, clocking,
   resets, floorplan, sizes and margins and the verification plan
 - doc/interface.rst: ports, registers and what happens where requests meet
-- doc/design_review.rst: the reviews of the plan and of ECO 1, and the cases
-  that cover them
+- doc/design_review.rst: the reviews of the plan, of ECO 1, of the 1.2 and
+  1.3 plans and of the compact plan, and the cases that cover them
 - doc/eco1.rst: the plan of ECO 1, the error count clear of release 1.1
 - doc/speed_1g1.rst: the plan of the 1.1 GHz grade of release 1.2, its
   measured costs, the flow and the spare cells
 - doc/eco2.rst: the plan and results of ECO 2, the saturating error count of
   release 1.3
+- doc/compact.rst: the plan and results of the compact derivative of release
+  1.4, its outline, macros, pins, grid, density and spares
 - doc/integration.rst: notes for the GPU top and the hand-off views
-- doc/release_notes.rst: releases 1.2, 1.1 and 1.0, what they deliver and
-  their known limitations
+- doc/release_notes.rst: releases 1.4 to 1.0, what they deliver and their
+  known limitations
 - runs/: the table of runs (runs/runs.csv), a record of each run that decided
   something, excerpts of the sign-off reports and the layout picture
