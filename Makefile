@@ -39,6 +39,8 @@ docs:
 # OWN CHECKS OF NETLISTS
 -include tests/tests.mk
 -include tests/latency/latency.mk
+-include tests/plru/plru.mk
+-include tests/activity/activity.mk
 
 # ECO 1 ON THE RELEASED DATABASE
 -include eco/eco.mk
@@ -51,6 +53,9 @@ docs:
 
 # RELEASE 1.4: THE COMPACT DERIVATIVE
 -include compact/compact.mk
+
+# RELEASE 1.5: POWER RECOVERY
+-include lp/lp.mk
 
 # SIGN-OFF
 SIGNOFF ?= signoff

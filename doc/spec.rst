@@ -1219,14 +1219,23 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The sign-off mutant check passes, and two drawn mutants survive every run. We
-hold that neither can be seen at the ports, so neither has a test.
+hold that neither can be seen at the ports. The first now has a unit test of
+its own, the second rests on the argument and the bench case below.
 
 * The reset of the pseudo-LRU bits (``u_tag_lookup.plru``) is lost. The bits
   choose a victim only when all four ways of a set are valid. A core reset
   clears the valid bits, and a way becomes valid again only through an
   allocation, which touches that way at the same edge. By the time all four
   ways are valid, one way of each pair has been touched, so all three bits have
-  been rewritten since the reset.
+  been rewritten since the reset. ``make plru-test`` runs the tag lookup alone
+  against a reference whose valid and PLRU bits clear at the core reset, with
+  random IDs on few sets, core resets in traffic and during pass changes, and
+  epoch sweeps. Every victim taken from the PLRU bits must come from bits that
+  lookups have written since the last reset and must equal the reference's
+  choice. A run checks about 16,000 such victims over all 64 sets. The mutant
+  passes these checks, which confirms the argument, and fails the comparison
+  of each set's PLRU bits with the reference in the first cycle after a reset,
+  which ``make plru-test-bad`` requires.
 * ``u_cdc.cfg_adopted`` loses its ``rst_core_n`` and ``cfg_pending`` terms. An
   adoption whose ``cfg_done`` meets the assertion of the core reset is then
   acknowledged although the reset has discarded it. The pull raised by the
