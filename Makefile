@@ -94,41 +94,62 @@ ci:
 	$(MAKE) speed-ci
 	$(MAKE) eco2-ci
 	$(MAKE) compact-ci
+	$(MAKE) lp-ci
+	$(MAKE) power-table-bad
 	@echo "ci: all stages passed"
 
 # FULL SIGN-OFF
 # Rebuilds every level to GDS and its hand-off views, runs the project's own checks on the
 # routed designs with their bad inputs, then the sign-off command on each: release 1.0, ECO 1 on
 # its database (release 1.1), the 1.1 GHz layout (release 1.2), ECO 2 on its database (release
-# 1.3) and the compact derivative (release 1.4). `make release` is the same run under the
-# release bars. Both compare the figures with runs/signoff.csv, which a run of its own writes:
-# make signoff SIGNOFF_FLAGS=--record.
+# 1.3), the compact derivative (release 1.4) and the power recovery (release 1.5). `make release`
+# is the same run under the release bars. Both compare the figures with runs/signoff.csv, which a
+# run of its own writes: make signoff SIGNOFF_FLAGS=--record.
 #
-# Three lanes run side by side, each at THREADS threads: 1.0 and ECO 1, 1.2 and ECO 2, and the
-# compact derivative. The three layouts come first, so that the 1.2 lane finds the routed 1.0
-# database and abstract that it compares with. Inside a lane every step runs alone (-j1), and
-# each lane's output is printed when it ends.
+# The layouts and both ECO stages come first, one after another at LAYOUT_THREADS, the thread
+# count that every release was laid out with, so that their databases repeat exactly. Then three
+# lanes run side by side, each at LANE_THREADS, so that lanes times threads stays within the
+# machine's cores: 1.0, ECO 1 and the compact derivative; 1.2 and ECO 2; release 1.5. Inside a
+# lane every step runs alone (-j1), a mutant run builds at most LANE_JOBS benches at once (each
+# build is one compiler process for most of its time), and each lane's output is printed when it
+# ends. The mutant runs of the changed lines of releases 1.1 to 1.3 are not repeated here,
+# because those lines have not changed since their releases: make older-mutants runs them.
 # A run with --record rewrites runs/signoff.csv once a level, so it keeps to one lane.
 SIGNOFF_FLAGS ?=
 LANES ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,3)
+LAYOUT_THREADS ?= 8
+CORES := $(shell nproc)
+LANE_THREADS ?= $(shell echo $$(( $(CORES) / $(LANES) )))
+LANE_JOBS ?= $(LANE_THREADS)
+LAYOUT_MAKE = $(MAKE) -j1 THREADS=$(LAYOUT_THREADS)
 LANE_MAKE = $(MAKE) -j1
 
-.PHONY: signoff-layouts layout-1_0 layout-1g1 layout-compact lane-1_0 lane-1g1 lane-compact
+.PHONY: signoff-layouts signoff-lanes layout-1_0 layout-1g1 layout-compact layout-lp
+.PHONY: lane-1_0 lane-1g1 lane-compact lane-lp lane-1_0-compact
 
 signoff:
-	$(MAKE) -j $(LANES) -Orecurse signoff-layouts
-	$(MAKE) -j $(LANES) -Orecurse lane-1_0 lane-1g1 lane-compact
+	@echo "cores $(CORES), layouts at $(LAYOUT_THREADS) threads one at a time, $(LANES) lanes at $(LANE_THREADS) threads, $(LANE_JOBS) mutant builds at once"
+	@date +'layouts start %H:%M:%S'
+	$(MAKE) -j1 signoff-layouts
+	@date +'lanes start %H:%M:%S'
+	$(MAKE) -j $(LANES) -Orecurse THREADS=$(LANE_THREADS) MUTANT_JOBS=$(LANE_JOBS) lane-1_0-compact lane-1g1 lane-lp
+	@date +'lanes end %H:%M:%S'
 
-signoff-layouts: layout-1_0 layout-1g1 layout-compact
+signoff-layouts: layout-1_0 layout-1g1 layout-compact layout-lp
 
 layout-1_0:
-	$(LANE_MAKE) final handoff
+	$(LAYOUT_MAKE) final handoff
+	$(LAYOUT_MAKE) eco-handoff
 
 layout-1g1:
-	$(LANE_MAKE) speed
+	$(LAYOUT_MAKE) speed
+	$(LAYOUT_MAKE) eco2
 
 layout-compact:
-	$(LANE_MAKE) compact
+	$(LAYOUT_MAKE) compact
+
+layout-lp:
+	$(LAYOUT_MAKE) lp
 
 lane-1_0:
 	$(LANE_MAKE) final
@@ -146,18 +167,15 @@ lane-1_0:
 	$(LANE_MAKE) eco-checks
 	$(LANE_MAKE) eco-except
 	$(LANE_MAKE) eco-bench
-	$(LANE_MAKE) eco-mutants
 	$(SIGNOFF) run signoff/pfu_eco1.toml --out $(BUILD)/signoff/pfu_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
 
 lane-1g1:
 	$(LANE_MAKE) speed-checks
 	$(LANE_MAKE) speed-bench
-	$(LANE_MAKE) speed-mutants
 	$(SIGNOFF) run signoff/pfu_1g1.toml --out $(BUILD)/signoff/pfu_1g1 -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(LANE_MAKE) eco2-checks
 	$(LANE_MAKE) eco2-saturation
 	$(LANE_MAKE) eco2-bench
-	$(LANE_MAKE) eco2-mutants
 	$(LANE_MAKE) eco2-synth
 	$(SIGNOFF) run signoff/pfu_1g1_eco2.toml --out $(BUILD)/signoff/pfu_1g1_eco2 -j $(THREADS) $(SIGNOFF_FLAGS)
 
@@ -167,6 +185,25 @@ lane-compact:
 	$(LANE_MAKE) compact-bench
 	$(LANE_MAKE) compact-synth
 	$(SIGNOFF) run signoff/pfu_compact.toml --out $(BUILD)/signoff/pfu_compact -j $(THREADS) $(SIGNOFF_FLAGS)
+
+lane-lp:
+	$(LANE_MAKE) lp-checks
+	$(LANE_MAKE) lp-saturation
+	$(LANE_MAKE) lp-bench
+	$(LANE_MAKE) lp-mutants
+	$(LANE_MAKE) lp-synth
+	$(SIGNOFF) run signoff/pfu_lp.toml --out $(BUILD)/signoff/pfu_lp -j $(THREADS) $(SIGNOFF_FLAGS)
+
+lane-1_0-compact:
+	$(LANE_MAKE) lane-1_0
+	$(LANE_MAKE) lane-compact
+
+# Mutant runs of the changed lines of releases 1.1, 1.2 and 1.3, outside the release run
+.PHONY: older-mutants
+older-mutants:
+	$(MAKE) eco-mutants
+	$(MAKE) speed-mutants
+	$(MAKE) eco2-mutants
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

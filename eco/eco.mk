@@ -61,6 +61,11 @@ eco: $(ECO_PD)/7_route.odb
 	$(ECO_MAKE) final -o $(ECO_BUILD)/pd/7_route.odb
 	sed -n '1,6p' $(ECO_PD)/reports/eco.txt
 
+# The hand-off views of release 1.1, which release 1.5's abstract is compared with
+.PHONY: eco-handoff
+eco-handoff: eco
+	$(ECO_MAKE) handoff $(ECO_KEEP)
+
 # OWN CHECKS ON THE ECO DATABASE
 # Floorplan, corridor, pins and bit-slice columns, the four-state reset check of the 1.1 RTL
 # and netlist, the scan shift through all twelve chains and every hand-off view.

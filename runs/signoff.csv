@@ -106,3 +106,26 @@ pfu_eco1,setup_slack_ns,0.022713
 pfu_eco1,synth_cells,33247
 pfu_eco1,timed_endpoints,39994
 pfu_eco1,wire_length_um,435083
+pfu_lp,bench_cycles,7395
+pfu_lp,bench_hit_latency_cycles,7
+pfu_lp,bench_hit_setups_per_kcycle,1000
+pfu_lp,bench_hit_window_end_ns,7094
+pfu_lp,bench_hit_window_start_ns,1894
+pfu_lp,bench_short_tile_1_setups_per_kcycle,37
+pfu_lp,bench_short_tile_2_setups_per_kcycle,75
+pfu_lp,bench_short_tile_4_setups_per_kcycle,148
+pfu_lp,bench_short_tile_8_setups_per_kcycle,293
+pfu_lp,cell_area_um2,6263.33
+pfu_lp,cell_power_mw,16.1543
+pfu_lp,core_area_um2,28464.4
+pfu_lp,die_area_um2,29218.1
+pfu_lp,excepted_endpoints,1226
+pfu_lp,exceptions,54
+pfu_lp,hold_slack_ns,0.009992
+pfu_lp,max_delays_ns,4.9
+pfu_lp,period_ns,1
+pfu_lp,power_mw,45.2306
+pfu_lp,setup_slack_ns,0.031889
+pfu_lp,synth_cells,30588
+pfu_lp,timed_endpoints,40094
+pfu_lp,wire_length_um,438417

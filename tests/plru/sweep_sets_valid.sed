@@ -1,1 +1,1 @@
-s/^\([[:space:]]*way_valid\[[A-Za-z_]*\]\[k\] <= \)1'b0;$/\11'b1;/
+s/^\([[:space:]]*\(way_valid\[[A-Za-z_]*\]\|valid_q\)\[k\] <= \)1'b0;$/\11'b1;/

@@ -1,0 +1,2 @@
+# Bench with the gate audit of release 1.5 bound into it
+BENCH_FILES += $(dir $(lastword $(MAKEFILE_LIST)))pfu_gate_audit.sv
