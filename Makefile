@@ -107,16 +107,17 @@ ci:
 # run of its own writes: make signoff SIGNOFF_FLAGS=--record.
 #
 # The layouts and both ECO stages come first, one after another at LAYOUT_THREADS, the thread
-# count that every release was laid out with, so that their databases repeat exactly. Then three
-# lanes run side by side, each at LANE_THREADS, so that lanes times threads stays within the
-# machine's cores: 1.0, ECO 1 and the compact derivative; 1.2 and ECO 2; release 1.5. Inside a
+# count that every release was laid out with, so that their databases repeat exactly, and their
+# DEFs are compared with the released ones. Then four lanes run side by side, each at
+# LANE_THREADS, so that lanes times threads stays within the machine's cores: 1.0 and ECO 1; 1.2
+# and ECO 2; the compact derivative; release 1.5. Inside a
 # lane every step runs alone (-j1), a mutant run builds at most LANE_JOBS benches at once (each
 # build is one compiler process for most of its time), and each lane's output is printed when it
 # ends. The mutant runs of the changed lines of releases 1.1 to 1.3 are not repeated here,
 # because those lines have not changed since their releases: make older-mutants runs them.
 # A run with --record rewrites runs/signoff.csv once a level, so it keeps to one lane.
 SIGNOFF_FLAGS ?=
-LANES ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,3)
+LANES ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,4)
 LAYOUT_THREADS ?= 8
 CORES := $(shell nproc)
 LANE_THREADS ?= $(shell echo $$(( $(CORES) / $(LANES) )))
@@ -125,14 +126,15 @@ LAYOUT_MAKE = $(MAKE) -j1 THREADS=$(LAYOUT_THREADS)
 LANE_MAKE = $(MAKE) -j1
 
 .PHONY: signoff-layouts signoff-lanes layout-1_0 layout-1g1 layout-compact layout-lp
-.PHONY: lane-1_0 lane-1g1 lane-compact lane-lp lane-1_0-compact
+.PHONY: lane-1_0 lane-1g1 lane-compact lane-lp
 
 signoff:
 	@echo "cores $(CORES), layouts at $(LAYOUT_THREADS) threads one at a time, $(LANES) lanes at $(LANE_THREADS) threads, $(LANE_JOBS) mutant builds at once"
 	@date +'layouts start %H:%M:%S'
 	$(MAKE) -j1 signoff-layouts
+	$(MAKE) release-defs
 	@date +'lanes start %H:%M:%S'
-	$(MAKE) -j $(LANES) -Orecurse THREADS=$(LANE_THREADS) MUTANT_JOBS=$(LANE_JOBS) lane-1_0-compact lane-1g1 lane-lp
+	$(MAKE) -j $(LANES) -Orecurse THREADS=$(LANE_THREADS) MUTANT_JOBS=$(LANE_JOBS) lane-1_0 lane-1g1 lane-compact lane-lp
 	@date +'lanes end %H:%M:%S'
 
 signoff-layouts: layout-1_0 layout-1g1 layout-compact layout-lp
@@ -193,10 +195,6 @@ lane-lp:
 	$(LANE_MAKE) lp-mutants
 	$(LANE_MAKE) lp-synth
 	$(SIGNOFF) run signoff/pfu_lp.toml --out $(BUILD)/signoff/pfu_lp -j $(THREADS) $(SIGNOFF_FLAGS)
-
-lane-1_0-compact:
-	$(LANE_MAKE) lane-1_0
-	$(LANE_MAKE) lane-compact
 
 # Mutant runs of the changed lines of releases 1.1, 1.2 and 1.3, outside the release run
 .PHONY: older-mutants

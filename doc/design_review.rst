@@ -728,3 +728,99 @@ timing budgets were found sound.
      - The figures come from the floorplan stage and the trials, which run
        18_compact_trials records.
      - runs/18_compact_trials.rst
+
+Release 1.5: power recovery
+---------------------------
+
+The plan of the power recovery (doc/power_lp.rst, as first written) was read
+against the requirements, the 1.3 specification and interface, the baseline
+RTL and the power patch by a reviewer who had no part in it. The reviewer
+worked hits, misses, installs, fill reads and writes, backpressure on
+``rs_ready`` and on the R channel, tile commands, the retire queue and block
+order grouping, scan shift through every gate, the core reset with the valid
+and PLRU gates, four-state start-up of the gate latches, the epoch sweep, the
+fabric reset and the budget arithmetic by hand and ran no flow. None of these
+cases failed. The findings below concern the SRAM gates' timing, the spare
+flops, the estimates and the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - lp1
+     - Each SRAM gate (ICGx2) drives its macro pin alone, about 83 ps at SS
+       with a 155 ps transition, not the 20 to 30 ps the plan assumed. The
+       flow aimed the first feed as for one buffer, so the macro pins of the
+       first layout landed from 243 to 374 ps against an aim of 295 ps, and
+       the lead that covers the SRAM inputs' hold was lost at some macros.
+       The flow only reported the miss.
+     - serious
+     - The SRAM gates take the ICGx5 size and stand at the macro pin. The
+       gate's clock input hangs on the tree net directly, the gate standing
+       for the buffer, with three rounds of correction. The clock stage
+       fails when a macro pin misses its aim by more than 20 ps.
+     - ``flow/cts.tcl`` (cts_srams.txt); ``make clock-report``; sign-off
+       ``slack`` and ``clocks``
+   * - lp2
+     - Spare flops with their clock pins tied low are unclocked registers.
+       The placement stage's constraint check reported 52 unclocked pins
+       (constraints clean 0), and the hand-off SDC check fails on any.
+     - serious
+     - The measure is dropped. The spare flops stay on the register tree as
+       in release 1.2, for 0.06 mW of clock pins.
+     - ``make lp-place``; hand-off views in ``make lp-checks``
+   * - lp3
+     - The plan called every gate enable a register output or a short cone.
+       The retire queue's push comes through the issue logic, and the SRAM
+       enables and the three port handshakes reach the gates, whose clock
+       comes earlier than their banks'. No slack was given.
+     - minor
+     - The plan gives the clock gating setup slack of every new gate at SS
+       and the hold of the port-fed banks at FF from the routed layout.
+     - run 23_layout_lp; sign-off ``slack``
+   * - lp4
+     - Several estimates did not follow from the plan's own per-flop figures
+       (register gating 3.38 mW by them, not 3.87), counts disagreed, and the
+       new tree and hold buffers were not booked. The cell margin fell to
+       about 1.4 mW.
+     - minor
+     - Each bank's estimate is its idle flop clocks a cycle times its own
+       baseline energy per flop clock, and the counts come from the activity
+       report. The measured saving of each measure stands beside it.
+     - ``make lp-power-measures``; run 23_layout_lp
+   * - lp5
+     - The honesty note did not say that the total goal rests on the SRAM
+       views: without the SRAM gates the plan reaches 57.9 mW.
+     - minor
+     - The note says so, and the figures that rest on typical-only views are
+       marked as estimates in the plan, the release notes and the README.
+     - doc/power_lp.rst; doc/release_notes.rst
+   * - lp6
+     - CI ran only the lock, design and bench checks of ``pfu_lp``, and
+       nothing read the placement stage's constraint check of the copy.
+     - minor
+     - ``make lp-ci`` also places the copy, which fails on unclean
+       constraints, and runs the early sign-off on it.
+     - ``make ci``
+   * - lp7
+     - The plan named no document change, though the integration notes count
+       eight clock gates, the specification has the SRAM clocks fed by the
+       tree, and the spare notes need no clock wiring.
+     - note
+     - The integration notes, the specification of the copy and the plan
+       give the gates, the SRAM clocks and the measures of release 1.5.
+     - doc/integration.rst; the copy's doc/spec.rst
+   * - lp8
+     - Four mutants of the register gates (R slot on ``m_axi_rready``, tile
+       slot on ``tc_ready``, output buffer on every push, block group
+       without a grant) survived on a written reason alone.
+     - minor
+     - A gate audit bound into the bench stops a run when a register gate
+       opens without its load or a macro sees an edge without its chip
+       enable. The mutant run carries it.
+     - ``make lp-gate-audit``; ``make lp-mutants``

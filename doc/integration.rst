@@ -722,3 +722,59 @@ The block's own static drop is 1.71 % on the worse rail (run
 pairs carry what 20 carried there. The top has 1.29 % per rail left, and
 must land its grid on every strap of both rails. Scan has twelve chains of
 755 to 757 flops, connected as in 1.0.
+
+
+Release 1.5: clock gating for power
+-----------------------------------
+
+Release 1.5 (``pfu_lp``) drops into the place of release 1.1. Its outline,
+keep-out, corridor, ports, pins and pin order are those of release 1.0 (sign-off
+frozen check), its abstract equals 1.1's (own check, 0 differences), and its
+function, port budgets and software rules are those of release 1.3 at 1.0 GHz.
+A top built for 1.1 takes it without a floorplan change. What changes is how
+the block draws its power (doc/power_lp.rst).
+
+The block has 58 clock gates in place of 8: one in front of each SRAM, enabled
+by the SRAM's chip enable, and 40 more in front of register banks that load in
+few cycles. All of them sit inside the block on its one supply pair, so the
+top's power intent is unchanged. There is no new supply, power domain,
+isolation or retention, and no state is lost when a gate is closed. The gates
+are ordinary ASAP7 integrated clock gates, and ``scan_en`` opens every one of
+them.
+
+For the top's power analysis:
+
+* The block's power now follows its traffic. At the workload run it draws
+  45.2 mW (run 23_layout_lp, estimate), against 60.35 mW for release 1.1, and
+  the four instances about 0.18 W. With no traffic the SRAMs and most gated
+  banks take no clock edge, so the block draws less still; that case was not
+  run.
+* A vectorless analysis that gives every clock net the clock's toggle rate
+  counts the gated branches as if they were free-running and gives about the
+  1.1 figure. The top should annotate activity from a simulation of its own
+  traffic, or at least the gates' enable probabilities, which the activity
+  report of the workload run gives (``make lp-activity``).
+* When a burst of hits starts, the tag and data SRAMs begin to take edges in
+  the same cycle. The eight of them draw about 21.5 mW of clock energy
+  together (2.69 mW each in their views), so the block's current steps by
+  about that much within a cycle. The top's dynamic drop and decoupling plan
+  must allow for that step at each of the four instances.
+* The static drop analysis of the limits charges each SRAM its fixed 1.5 or
+  0.3 mW as before. The block's own static drop at the workload is 1.15 % on
+  the worse rail (run 23_layout_lp, estimate), so the top has 1.85 % per rail.
+* In scan shift every gate is open and every flop shifts, so the shift power
+  is that of release 1.1. The SRAMs take each shift edge with their chip
+  enables held off, as before.
+* Most of the saving, 9.8 mW, is the SRAMs' clock energy in idle cycles, and
+  it rests on the fakeram views, which charge the full clock energy on every
+  edge whatever the chip enable does. A memory compiler's views usually charge
+  a deselected cycle much less, so with them the SRAM saving, and the 1.1
+  figure it is measured against, would both be smaller. The saving in the
+  standard cells alone, 7.5 mW, does not depend on the SRAM views.
+
+The timing views of release 1.5 come from ``make lp-checks`` into
+build/lp/handoff at 1.0 ns, each corner written in a session of its own. The
+``clk`` tree adds 279.9 ps on average at SS from the clock pin to the
+registers (``make clock-report``, run 23_layout_lp), 21.3 ps more than the
+baseline layout of the 1.3 function, because the gated banks sit one gate
+deeper. The top balances its tree to the latency in the views, as for 1.1.

@@ -1,6 +1,83 @@
 Inishbofin-PFU release notes
 ============================
 
+Release 1.5
+-----------
+
+Release 1.5 is the function of release 1.3 at 1.0 GHz with its power brought
+down by clock gating, level ``pfu_lp``, as a drop-in for release 1.1: same
+outline, keep-out, corridor, pins, pin order and abstract. It is a new layout,
+not an ECO. doc/power_lp.rst is the plan with its baseline, activity, measures
+and results, and doc/design_review.rst holds its review. Run 23_layout_lp
+signed the level off with ``--record`` on this build. The release run from a
+clean clone, which rebuilds releases 1.0 to 1.4 beside it, has not been made
+yet, so 1.5 is not yet released.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* Each SRAM takes its clock through a gate enabled by its chip enable
+  (``lp/pfu_lp.patch``). The flow sizes these gates up, puts them at the
+  macro pins and aims the macro clocks as before, 30 ps ahead of the
+  registers.
+* 40 more gates clock the banks that load in few cycles: the R input buffer
+  and tile queue slots (undoing the load rules of 1.2), the output buffer
+  entries, the segment words, the block order and retire queue entries and
+  the valid and PLRU bits. The block has 58 gates in all, and ``scan_en``
+  opens every one.
+* ``clk`` is 1,000 ps again, and so is every bound of one core period.
+
+Function, ports, port budgets, throughput, latency (7 cycles from the tag
+read), scan chains and software rules are those of 1.3.
+
+Delivered
+~~~~~~~~~
+
+Figures of run 23_layout_lp (sign-off, estimates where SRAM views or power
+are involved):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - power at the workload
+     - 45.23 mW (1.1: 60.35 mW, 1.4: 61.95 mW; goal at most 52.0)
+   * - standard cells
+     - 16.15 mW (goal at most 21.0; 1.4: 23.11 mW)
+   * - setup at SS, TT, FF
+     - +31.9, +179.3, +235.2 ps
+   * - hold at FF, SS
+     - +10.0, +28.5 ps
+   * - static drop
+     - 1.15 %
+   * - cells synthesized, placed; SLVT share
+     - 30,588, 41,480; 5.11 %
+   * - die, utilization after routing
+     - 29,218 um^2, 55.53 % of the core less keep-out and corridor
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* 9.8 of the 17.3 mW saved are the SRAMs' clock energy in idle cycles, which
+  rests on the fakeram views. They charge the full clock energy on every edge
+  whatever the chip enable does, and a memory compiler's views usually charge
+  a deselected cycle much less, so the saving would be smaller with them. The
+  total goal is met only through the SRAM gates; the standard cells alone
+  saved 7.45 mW, which does not depend on the views.
+* The block's current steps by about 21.5 mW within a cycle when the tag and
+  data SRAMs start to take edges together (doc/integration.rst).
+* The insertion delay of ``clk`` to the registers is 21 ps longer at SS than
+  the baseline's, the depth of one gate, and the tree has 611 buffers against
+  383. The fill SRAM gates' enables have the least setup slack at SS, +46 ps.
+* The spare flops stay on the register tree as in 1.2, because a tied clock
+  pin would leave them unclocked for the constraint checks.
+* One mutant of sign-off's draw survives as a clock edge moved within a cycle
+  whose data is stable (the segment word gate's clock inverted), which a
+  simulation without cell delays cannot see.
+* Those of 1.3.
+
 Release 1.4
 -----------
 

@@ -18,7 +18,10 @@ metal-only changes. Release 1.3 (level `pfu_1g1_eco2`, doc/eco2.rst) makes
 the error count saturate, as a metal-only ECO of the routed 1.2 database that
 uses ten of those spares. Release 1.4 (level `pfu_compact`, doc/compact.rst)
 is the function of 1.3 at 1.0 GHz in a compact outline at 70 % utilization,
-for GPU tops that keep the thermal sensor outside the block.
+for GPU tops that keep the thermal sensor outside the block. Release 1.5
+(level `pfu_lp`, doc/power_lp.rst) is the function of 1.3 at 1.0 GHz with
+clock gates on the ten SRAMs and on the register banks that load in few
+cycles, as a drop-in for the outline, pins and abstract of 1.1.
 
 ![Routed layout](runs/layout.png)
 
@@ -57,33 +60,47 @@ run 13 in runs/signoff.csv, unless the row says otherwise. Figures of release
 which rebuilt all four releases), equal to the record of run 16_eco2_held in
 runs/signoff.csv. Figures of release 1.4 are those of run 21_release_1_4
 (commit 1b1751c, the same kind of run, which rebuilt all five releases), equal to
-the record of run 19_layout_compact. The hit latency of every release is that
-of run 20_hit_latency. SRAM timing, power and drop rest on the typical-only
+the record of run 19_layout_compact. Figures of release 1.5 are those of run
+23_layout_lp (sign-off with `--record` on the working build, not yet a release
+run). The hit latency of releases 1.0 to 1.4 is that of run 20_hit_latency. SRAM timing, power and drop rest on the typical-only
 SRAM views and are estimates.
 
-| target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) | 1.4 compact at 1.0 GHz |
-|---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF | setup +23.9 ps at SS (the new path), +127.8 at TT, +171.2 at FF | 1,000 ps: setup +28.3 ps at SS, +172.4 at TT, +225.9 at FF |
-| hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +8.7 ps at FF, +16.6 ps at SS |
-| fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check | the same | the same | the same |
-| scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes | 757 in chain 0 with the lockup latch, 755 to 757 in the others; shift slack +782 ps; shift simulation passes | chains of 1.2, unchanged; shift simulation of the ECO netlist passes | 755 to 757 flops a chain, the lockup latch in chain 0; shift slack +781 ps; shift simulation of the routed netlist passes |
-| port budgets (AXI 550/500, tile command 400, rasterizer 400/350, AHB 1,100 ps) | sdc and constrained checks pass | the same budgets in ps; sdc and constrained checks pass | as 1.2; sdc and constrained checks pass | as 1.0 in ps; sdc and constrained checks pass |
-| one setup per cycle on hits | 1000 setups per 1000 cycles at 200 cycles of list latency (workload run) | 1000 per 1000 at 200 cycles (182 ns) | 1000 per 1000 at 200 cycles | 1000 per 1000 at 200 cycles |
-| hit at the port at most 9 cycles after its lookup starts | 7 cycles from the tag read at NUM_MAD = 10 and 5, at 1.0 and 0.909 ns (latency probe, run 20_hit_latency); the bench checks the bound at the ports in every run | 7 cycles (latency probe, run 20_hit_latency) | 7 cycles (latency probe, run 20_hit_latency); the bench's figure of 8 counts from the list block's last beat and is one cycle high | 7 cycles (latency probe, run 20_hit_latency, and the bench's figure) |
-| SLVT at most 25 % of cells | 3.6 % (own floorplan check) | 5.20 % | 5.20 % | 3.41 % |
-| ECO 1 on the routed 1.0 database: no 1.0 cell moved, at most 900 cells added and 2,800 nets rerouted | 0 moved, 703 added, 271 removed, 0 resized, 2,051 nets rerouted | not an ECO: a new layout | ECO 2 on the routed 1.2 database (issue of release 1.3): 0 added, removed, resized and moved; 22 nets rerouted, at most 400 | not an ECO: a new layout |
-| drop-in for release 1.0 (issue of release 1.2) | ports, pins, pin order, outline and placement as 1.0 but the listed cells | ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.0's (own check, 0 differences) | base layers, clock tree, ports, pins, pin order and outline as 1.2; grid layers M8, M9, V7, V8 unchanged (sign-off frozen check); masks V1 to V4 and M2 to M5 differ (own mask list) | not a drop-in: an outline and pin table of its own, every pin FIXED and in place (own floorplan check, 1,039 of 1,039) |
-| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing | the same die; 55.79 % after routing, spares included | the same die and cells; 55.79 % | a target of its own (issue of release 1.4): 70 % and 1.25 to 1, die at most 22,100 um2; die 164.214 x 131.760 um, 21,636.8 um2 (goal passes); 73.06 % of the core after routing |
-| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) | 41,147 placed (33,578 synthesized), 416 spares and 52 tie cells among them | 41,147 placed, 406 spares left | 42,012 placed (32,989 synthesized), 416 spares and 52 tie cells among them |
-| signals on M1 to M7, grid on M8 and M9 | routing check passes; own layer check passes | the same | the same | the same |
-| static IR drop at most 3 % per rail | 1.23 % of the block, fed over its M9 pins; the top has 1.77 % | 1.68 %; the top has 1.32 % | 1.68 % | 1.71 % |
-| keep-out and sensor corridor closed to cells and M1 to M4, open in the abstract | no instance, row or M1 to M4 shape inside, after routing; abstract check passes (own checks) | the same | the same | none in this outline (issue of release 1.4); no blockage or M1 to M4 obstruction of the block (own check); abstract without opening |
-| bit-slice registers traced from the data SRAMs to the port, fixed in their columns | 4,289 traced, 0 off their columns after routing (own check) | 4,289 traced from the 1.2 netlist, 0 off after routing | 0 off after the ECO | 4,289 traced, 0 off after routing |
-| DRC and LVS | 0 judged DRC markers, 0 router violations; LVS passes | the same | the same | the same |
-| hand-off views, each with a check | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode, pin order; all checks pass and fail on their bad inputs | the same views at 909 ps; all checks pass and fail on their bad inputs | the same views at 909 ps from the ECO database; all checks pass and fail on their bad inputs | the same views at 1.0 ns, the abstract against the compact pin table; all checks pass and fail on their bad inputs |
-| power at the workload | 60.4 mW, of which 38.9 mW is the SRAMs' stated power | 67.5 mW | 67.5 mW | 61.95 mW |
+| target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) | 1.4 compact at 1.0 GHz | 1.5 power recovery at 1.0 GHz |
+|---|---|---|---|---|---|
+| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF | setup +23.9 ps at SS (the new path), +127.8 at TT, +171.2 at FF | 1,000 ps: setup +28.3 ps at SS, +172.4 at TT, +225.9 at FF | 1,000 ps: setup +31.9 ps at SS, +179.3 at TT, +235.2 at FF (run 23_layout_lp) |
+| hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +8.7 ps at FF, +16.6 ps at SS | +10.0 ps at FF, +28.5 ps at SS |
+| fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check | the same | the same | the same | the same |
+| scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes | 757 in chain 0 with the lockup latch, 755 to 757 in the others; shift slack +782 ps; shift simulation passes | chains of 1.2, unchanged; shift simulation of the ECO netlist passes | 755 to 757 flops a chain, the lockup latch in chain 0; shift slack +781 ps; shift simulation of the routed netlist passes | 757 flops a chain (755 in chain 11), the lockup latch in chain 0; shift slack +782 ps; every gate open in shift; shift simulation of the routed netlist passes |
+| port budgets (AXI 550/500, tile command 400, rasterizer 400/350, AHB 1,100 ps) | sdc and constrained checks pass | the same budgets in ps; sdc and constrained checks pass | as 1.2; sdc and constrained checks pass | as 1.0 in ps; sdc and constrained checks pass | as 1.0 in ps; sdc and constrained checks pass |
+| one setup per cycle on hits | 1000 setups per 1000 cycles at 200 cycles of list latency (workload run) | 1000 per 1000 at 200 cycles (182 ns) | 1000 per 1000 at 200 cycles | 1000 per 1000 at 200 cycles | 1000 per 1000 at 200 cycles |
+| hit at the port at most 9 cycles after its lookup starts | 7 cycles from the tag read at NUM_MAD = 10 and 5, at 1.0 and 0.909 ns (latency probe, run 20_hit_latency); the bench checks the bound at the ports in every run | 7 cycles (latency probe, run 20_hit_latency) | 7 cycles (latency probe, run 20_hit_latency); the bench's figure of 8 counts from the list block's last beat and is one cycle high | 7 cycles (latency probe, run 20_hit_latency, and the bench's figure) | 7 cycles (the bench's figure; latency probe on the copy) |
+| SLVT at most 25 % of cells | 3.6 % (own floorplan check) | 5.20 % | 5.20 % | 3.41 % | 5.11 % |
+| ECO 1 on the routed 1.0 database: no 1.0 cell moved, at most 900 cells added and 2,800 nets rerouted | 0 moved, 703 added, 271 removed, 0 resized, 2,051 nets rerouted | not an ECO: a new layout | ECO 2 on the routed 1.2 database (issue of release 1.3): 0 added, removed, resized and moved; 22 nets rerouted, at most 400 | not an ECO: a new layout | not an ECO: a new layout |
+| drop-in for release 1.0 (issue of release 1.2) | ports, pins, pin order, outline and placement as 1.0 but the listed cells | ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.0's (own check, 0 differences) | base layers, clock tree, ports, pins, pin order and outline as 1.2; grid layers M8, M9, V7, V8 unchanged (sign-off frozen check); masks V1 to V4 and M2 to M5 differ (own mask list) | not a drop-in: an outline and pin table of its own, every pin FIXED and in place (own floorplan check, 1,039 of 1,039) | drop-in for 1.1 (issue of release 1.5): ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.1's (own check, 0 differences) |
+| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing | the same die; 55.79 % after routing, spares included | the same die and cells; 55.79 % | a target of its own (issue of release 1.4): 70 % and 1.25 to 1, die at most 22,100 um2; die 164.214 x 131.760 um, 21,636.8 um2 (goal passes); 73.06 % of the core after routing | the same die; 55.53 % after routing |
+| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) | 41,147 placed (33,578 synthesized), 416 spares and 52 tie cells among them | 41,147 placed, 406 spares left | 42,012 placed (32,989 synthesized), 416 spares and 52 tie cells among them | 41,480 placed (30,588 synthesized), 416 spares and 52 tie cells among them |
+| signals on M1 to M7, grid on M8 and M9 | routing check passes; own layer check passes | the same | the same | the same | the same |
+| static IR drop at most 3 % per rail | 1.23 % of the block, fed over its M9 pins; the top has 1.77 % | 1.68 %; the top has 1.32 % | 1.68 % | 1.71 % | 1.15 %; the top has 1.85 % |
+| keep-out and sensor corridor closed to cells and M1 to M4, open in the abstract | no instance, row or M1 to M4 shape inside, after routing; abstract check passes (own checks) | the same | the same | none in this outline (issue of release 1.4); no blockage or M1 to M4 obstruction of the block (own check); abstract without opening | as 1.0: no instance, row or M1 to M4 shape inside; abstract check passes |
+| bit-slice registers traced from the data SRAMs to the port, fixed in their columns | 4,289 traced, 0 off their columns after routing (own check) | 4,289 traced from the 1.2 netlist, 0 off after routing | 0 off after the ECO | 4,289 traced, 0 off after routing | 4,289 traced, 0 off after routing |
+| DRC and LVS | 0 judged DRC markers, 0 router violations; LVS passes | the same | the same | the same | the same |
+| hand-off views, each with a check | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode, pin order; all checks pass and fail on their bad inputs | the same views at 909 ps; all checks pass and fail on their bad inputs | the same views at 909 ps from the ECO database; all checks pass and fail on their bad inputs | the same views at 1.0 ns, the abstract against the compact pin table; all checks pass and fail on their bad inputs | the same views at 1.0 ns, the abstract against 1.1's; all checks pass and fail on their bad inputs |
+| power at the workload | 60.4 mW, of which 38.9 mW is the SRAMs' stated power | 67.5 mW | 67.5 mW | 61.95 mW | 45.23 mW, goal at most 52.0; standard cells 16.15 mW, goal at most 21.0 (estimates; the SRAM saving rests on the fakeram views) |
 
 ## Status
+
+Release 1.5 (level `pfu_lp`, doc/power_lp.rst) is laid out and signed off on
+the working build: run 23_layout_lp gave SIGNOFF PASS with `--record` at
+commit 705ce96, with 45.23 mW at the workload against the goal of 52.0 mW and
+16.15 mW in the standard cells against 21.0 mW, and the steps of its own
+checks (`make lp-checks`) pass and fail on their bad inputs. Its release run, `make
+release` from a clean clone with all six levels, has not been made yet, so 1.5
+is not a release. The 1.5 RTL is the 1.3 RTL with lp/pfu_lp.patch, frozen at
+commit 705ce96; sign-off's coverage of it is 100 % of lines (701) and branches
+(329), and of the 26 mutants of its changed lines 25 are caught and one, a
+test enable that only scan shift sees, is listed as equivalent
+(lp/pfu_lp_mutants.txt). The PLRU reset survivor of sign-off's draw now has a
+unit test (`make plru-test`).
 
 Release 1.4 (doc/release_notes.rst), commit 1b1751c, signed off: run
 21_release_1_4, `make release` from a clean clone beside the locked limits,
@@ -142,6 +159,14 @@ Open points, none of which the sign-off command judges:
 - Run 17 kept no hash of the ECO 2 DEF, so run 21 compared that layout by its
   recorded figures and wiring; run 21's hashes of the ECO 2 and compact DEFs
   stand in runs/21_release_1_4.rst for the next release.
+- Most of release 1.5's saving is the SRAMs' clock energy in idle cycles, which
+  rests on the fakeram views' full clock charge on every edge; the total goal
+  is met only through it. The standard cells alone saved 7.45 mW
+  (doc/power_lp.rst, Results).
+- Release 1.5's release run is pending. `make signoff` now lays out every
+  level one at a time at 8 threads and then runs four lanes within the
+  machine's cores, and leaves the mutant runs of the unchanged 1.1 to 1.3
+  lines to `make older-mutants`.
 
 ## Using the repository
 
@@ -151,8 +176,8 @@ simulation and equivalence tools are named only in tools/, which says which of
 them runs each step and gives their versions.
 
 | command | what it does |
-|---|---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan, bit-slice, reset, scan and walker ready checks with their bad inputs, equivalence of the placed netlist to the RTL, the early sign-off, and sign-off's lock, design and bench checks of the patched copies of releases 1.1, 1.2, 1.3 and 1.4 |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan, bit-slice, reset, scan and walker ready checks with their bad inputs, equivalence of the placed netlist to the RTL, the early sign-off, sign-off's lock, design and bench checks of the patched copies of releases 1.1 to 1.5, the placement and early sign-off of the 1.5 copy, and the power table's bad inputs |
 | `make bench` | the twelve testbench runs in Verilator (`make bench NUM_MAD=5` for five multiply-adds) |
 | `make model` | the two Murphi models of the protocol and the pipeline, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage into build/; a stage reruns when the content of its inputs changes |
@@ -162,8 +187,14 @@ them runs each step and gives their versions.
 | `make eco2`, `make eco2-checks` | release 1.3: ECO 2 on the routed 1.2 database in build/eco2, then its own checks, the comparisons with 1.2 (wiring, netlist, masks) and hand-off views at 909 ps in build/eco2/handoff; `make eco2-saturation` runs the counter limits |
 | `make speed`, `make speed-checks` | release 1.2: the patched copy in build/1g1/src laid out to GDS in build/1g1, then its own checks and hand-off views at 909 ps in build/1g1/handoff |
 | `make compact`, `make compact-checks` | release 1.4: the patched copy in build/compact/src laid out to GDS in build/compact, then its own checks and hand-off views at 1.0 ns in build/compact/handoff; `make compact-bench` and `make compact-saturation` run its bench |
-| `make hit-latency` | the hit latency from the tag read in the bench of every release, at `NUM_MAD` = 10 and 5 and at 1.0 and 0.909 ns, outside CI and sign-off (about 25 minutes); `make hit-latency-bad` shows it failing |
-| `make signoff` | every level from a clean checkout to GDS, in three lanes side by side (`LANES`), each at `THREADS`: release 1.0 with its hand-off views, own checks and the sign-off command on `pfu`, then ECO 1 with its checks, bench, mutant run on the changed lines and `pfu_eco1`; release 1.2 with the same and `pfu_1g1`, then ECO 2 on the 1.2 database with its checks, saturation run, bench, mutant run and `pfu_1g1_eco2`; release 1.4 with its checks, saturation run, bench and `pfu_compact` |
+| `make lp`, `make lp-checks` | release 1.5: the patched copy in build/lp/src laid out to GDS in build/lp, then its own checks, hand-off views at 1.0 ns in build/lp/handoff with the abstract against 1.1's, the SRAM gate test and the clock tree report; `make lp-bench`, `make lp-saturation` and `make lp-gate-audit` run its bench, the last with the gate audit bound in |
+| `make lp-baseline` | the 1.3 copy at 1.0 ns in the 1.1 outline (build/lp_base), sign-off's power on it and its table by unit and kind (`lp/power_table.py`) |
+| `make activity-report` | the activity of the workload run: SRAM chip enables, clock gate enables, flops behind a gate and register banks that load without need (`ACTIVITY_SRC`, `ACTIVITY_NETLIST`, `ACTIVITY_BANKS` choose the copy; `make lp-activity` for 1.5); `make activity-report-bad` shows it failing |
+| `make lp-mutants`, `make lp-power-measures` | mutants of the 1.5 lines with the gate audit (lp/pfu_lp_mutants.txt); the power of each measure's cells in the baseline and 1.5 sign-off runs |
+| `make plru-test` | the tag lookup alone against a reference whose PLRU bits clear at reset; `make plru-test-bad` shows it failing on the lost-reset mutant |
+| `make clock-report` | tree cells, levels and insertion delay at the registers and macros, one corner a run (`CLOCK_REPORT_DB`, `CLOCK_REPORT_SPEF`) |
+| `make hit-latency` | the hit latency from the tag read in the bench of every release, at `NUM_MAD` = 10 and 5 and at 1.0 and 0.909 ns, outside CI and sign-off (about 30 minutes); `make hit-latency-bad` shows it failing |
+| `make signoff` | every level from a clean checkout to GDS: the layouts and both ECO stages one after another at `LAYOUT_THREADS` (8, as released), the comparison of the 1.0, 1.2, ECO 2 and 1.4 DEFs with runs/release_defs.sha256, then four lanes side by side (`LANES`), each at `LANE_THREADS` (the cores divided by the lanes): release 1.0 with its hand-off views, own checks and the sign-off command on `pfu`, then ECO 1 with its checks, bench and `pfu_eco1`; release 1.2 with the same and `pfu_1g1`, then ECO 2 with its checks, saturation run, bench and `pfu_1g1_eco2`; release 1.4 with its checks, saturation run, bench and `pfu_compact`; release 1.5 with its checks, saturation run, bench, mutant run and `pfu_lp`. `make older-mutants` runs the mutants of the 1.1 to 1.3 lines |
 | `make signoff SIGNOFF_FLAGS=--record` | the same in one lane, writing the sign-off figures to runs/signoff.csv, which later runs compare against |
 | `make release` | the same under the sign-off command's release bars, where nothing may be open; run it from a clean clone beside the locked limits, so that the lock is compared (`MUTANT_JOBS` sets the mutant run's parallel builds) |
 
@@ -192,8 +223,10 @@ there. From a clean checkout they build everything.
   release 1.3
 - doc/compact.rst: the plan and results of the compact derivative of release
   1.4, its outline, macros, pins, grid, density and spares
+- doc/power_lp.rst: the power plan of release 1.5, its baseline, activity,
+  measures, budget and results
 - doc/integration.rst: notes for the GPU top and the hand-off views
-- doc/release_notes.rst: releases 1.4 to 1.0, what they deliver and their
+- doc/release_notes.rst: releases 1.5 to 1.0, what they deliver and their
   known limitations
 - runs/: the table of runs (runs/runs.csv), a record of each run that decided
   something, excerpts of the sign-off reports and the layout picture
