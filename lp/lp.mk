@@ -162,8 +162,10 @@ lp-spares-table: lp-src
 	$(LP_MAKE) $(LP_BUILD)/pd/4_bitslice.odb
 	python3 $(LP_SRC)/flow/spare_table.py $(LP_DIR)/pd/1_floorplan.def $(LP_DIR)/pd/reports/bitslice.txt \
 	  > $(LP_DIR)/spares.csv 2> $(LP_DIR)/spares.log || { cat $(LP_DIR)/spares.log; exit 1; }
-	@cmp -s <(tail -n +2 $(LP_DIR)/spares.csv) <(tail -n +2 $(LP_SRC)/flow/spares.csv) || \
-	  { diff $(LP_DIR)/spares.csv $(LP_SRC)/flow/spares.csv | head; echo "the copy's spare table is not what its generator writes"; exit 1; }
+	tail -n +2 $(LP_DIR)/spares.csv > $(LP_DIR)/spares_rows.csv
+	tail -n +2 $(LP_SRC)/flow/spares.csv > $(LP_DIR)/spares_table_rows.csv
+	@cmp -s $(LP_DIR)/spares_rows.csv $(LP_DIR)/spares_table_rows.csv || \
+	  { diff $(LP_DIR)/spares_rows.csv $(LP_DIR)/spares_table_rows.csv | head; echo "the copy's spare table is not what its generator writes"; exit 1; }
 	@echo "the spare table is what its generator writes"
 
 # OWN CHECKS ON THE 1.5 DATABASE
