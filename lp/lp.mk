@@ -279,13 +279,13 @@ gate-report: $(CLOCK_REPORT_DB)
 	done
 	cat $(CLOCK_REPORT_DIR)/gates_SS.txt $(CLOCK_REPORT_DIR)/gates_FF.txt
 
-# The report must stop on a design without the banks it reports, such as the baseline
+# The report must stop on a design without the banks it reports, such as release 1.0
 .PHONY: gate-report-bad
-gate-report-bad:
+gate-report-bad: $(PD_DIR)/8_final.odb
 	@mkdir -p $(LP_DIR)/clock
-	@if PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS DESIGN_DB=$(LP_BASE_DIR)/pd/8_final.odb SPEF_FILE=$(LP_BASE_DIR)/pd/8_final.spef \
-	  SDC_FILE=$(LP_BASE_SRC)/constraints/pfu_func.sdc REPORT=$(LP_DIR)/clock/gates_bad.txt \
+	@if PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS DESIGN_DB=$(PD_DIR)/8_final.odb SPEF_FILE=$(PD_DIR)/8_final.spef \
+	  SDC_FILE=constraints/pfu_func.sdc REPORT=$(LP_DIR)/clock/gates_bad.txt \
 	  $(PNR) flow/gate_report.tcl > $(LP_DIR)/clock/gates_bad.log 2>&1; then \
 	  echo "the gate report passed a design without the gated banks"; exit 1; fi
 	grep -q 'no register of the R input buffer' $(LP_DIR)/clock/gates_bad.log
-	@echo "the gate report refused the baseline"
+	@echo "the gate report refused release 1.0's database"
