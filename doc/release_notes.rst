@@ -9,9 +9,9 @@ down by clock gating, level ``pfu_lp``, as a drop-in for release 1.1: same
 outline, keep-out, corridor, pins, pin order and abstract. It is a new layout,
 not an ECO. doc/power_lp.rst is the plan with its baseline, activity, measures
 and results, and doc/design_review.rst holds its review. Run 23_layout_lp
-signed the level off with ``--record`` on this build. The release run from a
-clean clone, which rebuilds releases 1.0 to 1.4 beside it, has not been made
-yet, so 1.5 is not yet released.
+signed the level off with ``--record``. The release is commit 9469754 and its
+release run 24_release_1_5 (runs/24_release_1_5.rst), which rebuilt releases
+1.0 to 1.4 as well and signed off all six levels.
 
 What changed from 1.3
 ~~~~~~~~~~~~~~~~~~~~~

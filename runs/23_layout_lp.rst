@@ -5,9 +5,8 @@ This run is the layout of ``pfu_lp`` that doc/power_lp.rst plans: the 1.3
 copy with ``lp/lp_base.patch`` and ``lp/pfu_lp.patch``, laid out by ``make
 lp`` at eight threads in the 1.1 outline. ``signoff run signoff/pfu_lp.toml
 --record -j 8`` then gave SIGNOFF PASS with 29 checks and wrote the
-``pfu_lp`` rows of runs/signoff.csv, and the steps of ``make lp-checks``
-passed on the same database. It was run on this build, not from a clean
-clone.
+``pfu_lp`` rows of runs/signoff.csv, and ``make lp-checks`` passed on the
+same database. It was run on this build, not from a clean clone.
 
 Trials before the record
 ------------------------
@@ -120,8 +119,9 @@ apart; static timing would.
 Own checks
 ----------
 
-The steps of ``make lp-checks`` were run one by one in the copy while the
-mutant run held it, and each passed with its bad input:
+The steps of ``make lp-checks`` were first run one by one in the copy while
+the mutant run held it, and then the whole target once more at commit
+532f995. Each check passed with its bad input:
 
 * spare table equal to what its generator writes (the whole 1.2 table),
 * timing ECO stage: nothing to mend,

@@ -61,8 +61,8 @@ which rebuilt all four releases), equal to the record of run 16_eco2_held in
 runs/signoff.csv. Figures of release 1.4 are those of run 21_release_1_4
 (commit 1b1751c, the same kind of run, which rebuilt all five releases), equal to
 the record of run 19_layout_compact. Figures of release 1.5 are those of run
-23_layout_lp (sign-off with `--record` on the working build, not yet a release
-run). The hit latency of releases 1.0 to 1.4 is that of run 20_hit_latency. SRAM timing, power and drop rest on the typical-only
+23_layout_lp (commit 705ce96), equal to release run 24_release_1_5 (commit
+9469754). The hit latency of releases 1.0 to 1.4 is that of run 20_hit_latency. SRAM timing, power and drop rest on the typical-only
 SRAM views and are estimates.
 
 | target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) | 1.4 compact at 1.0 GHz | 1.5 power recovery at 1.0 GHz |
@@ -89,16 +89,19 @@ SRAM views and are estimates.
 
 ## Status
 
-Release 1.5 (level `pfu_lp`, doc/power_lp.rst) is laid out and signed off on
-the working build: run 23_layout_lp gave SIGNOFF PASS with `--record` at
-commit 705ce96, with 45.23 mW at the workload against the goal of 52.0 mW and
-16.15 mW in the standard cells against 21.0 mW, and the steps of its own
-checks (`make lp-checks`) pass and fail on their bad inputs. Its release run, `make
-release` from a clean clone with all six levels, has not been made yet, so 1.5
-is not a release. The 1.5 RTL is the 1.3 RTL with lp/pfu_lp.patch, frozen at
-commit 705ce96; sign-off's coverage of it is 100 % of lines (701) and branches
-(329), and of the 26 mutants of its changed lines 25 are caught and one, a
-test enable that only scan shift sees, is listed as equivalent
+Release 1.5 (level `pfu_lp`, doc/release_notes.rst), commit 9469754, signed
+off: run 24_release_1_5, `make release` from a clean clone beside the locked
+limits, gave SIGNOFF PASS under the release bars for all six levels, `pfu`,
+`pfu_eco1`, `pfu_1g1`, `pfu_1g1_eco2`, `pfu_compact` and `pfu_lp`, with
+`lock` and `record` passing, in 136 minutes on 15 cores (layouts one at a time
+at 8 threads, then four lanes of 3 threads). The routed DEFs of 1.0, 1.2, ECO 2
+and 1.4 came out byte-identical to their releases (runs/signoff_pass.txt).
+Release 1.5 draws 45.23 mW at the workload against the goal of 52.0 mW and
+16.15 mW in the standard cells against 21.0 mW (run 23_layout_lp, equal in run
+24). The 1.5 RTL is the 1.3 RTL with lp/pfu_lp.patch, frozen at commit
+705ce96; sign-off's coverage of it is 100 % of lines (701) and branches (329),
+and of the 26 mutants of its changed lines 25 are caught and one, a test
+enable that only scan shift sees, is listed as equivalent
 (lp/pfu_lp_mutants.txt). The PLRU reset survivor of sign-off's draw now has a
 unit test (`make plru-test`).
 
@@ -163,10 +166,8 @@ Open points, none of which the sign-off command judges:
   rests on the fakeram views' full clock charge on every edge; the total goal
   is met only through it. The standard cells alone saved 7.45 mW
   (doc/power_lp.rst, Results).
-- Release 1.5's release run is pending. `make signoff` now lays out every
-  level one at a time at 8 threads and then runs four lanes within the
-  machine's cores, and leaves the mutant runs of the unchanged 1.1 to 1.3
-  lines to `make older-mutants`.
+- The release run leaves the mutant runs of the unchanged 1.1 to 1.3 lines
+  to `make older-mutants`, which run 24 did not run.
 
 ## Using the repository
 
