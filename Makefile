@@ -26,6 +26,7 @@ docs:
 
 # LAYOUT STAGES
 -include flow/flow.mk
+-include tools/route_overflow.mk
 
 # HAND-OFF VIEWS
 -include flow/handoff.mk
@@ -56,6 +57,10 @@ docs:
 
 # RELEASE 1.5: POWER RECOVERY
 -include lp/lp.mk
+-include flow/hold.mk
+
+# RELEASE 1.6: THE DATA STORE ON TWO 256x256 MACROS
+-include m8/m8.mk
 
 # SIGN-OFF
 SIGNOFF ?= signoff
@@ -95,6 +100,7 @@ ci:
 	$(MAKE) eco2-ci
 	$(MAKE) compact-ci
 	$(MAKE) lp-ci
+	$(MAKE) m8-ci
 	$(MAKE) power-table-bad
 	@echo "ci: all stages passed"
 
@@ -102,22 +108,23 @@ ci:
 # Rebuilds every level to GDS and its hand-off views, runs the project's own checks on the
 # routed designs with their bad inputs, then the sign-off command on each: release 1.0, ECO 1 on
 # its database (release 1.1), the 1.1 GHz layout (release 1.2), ECO 2 on its database (release
-# 1.3), the compact derivative (release 1.4) and the power recovery (release 1.5). `make release`
+# 1.3), the compact derivative (release 1.4), the power recovery (release 1.5) and the data store on
+# two macros (release 1.6). `make release`
 # is the same run under the release bars. Both compare the figures with runs/signoff.csv, which a
 # run of its own writes: make signoff SIGNOFF_FLAGS=--record.
 #
 # The layouts and both ECO stages come first, one after another at LAYOUT_THREADS, the thread
 # count that every release was laid out with, so that their databases repeat exactly, and their
-# DEFs are compared with the released ones. Then four lanes run side by side, each at
+# DEFs are compared with the released ones. Then five lanes run side by side, each at
 # LANE_THREADS, so that lanes times threads stays within the machine's cores: 1.0 and ECO 1; 1.2
-# and ECO 2; the compact derivative; release 1.5. Inside a
+# and ECO 2; the compact derivative; release 1.5; release 1.6. Inside a
 # lane every step runs alone (-j1), a mutant run builds at most LANE_JOBS benches at once (each
 # build is one compiler process for most of its time), and each lane's output is printed when it
 # ends. The mutant runs of the changed lines of releases 1.1 to 1.3 are not repeated here,
 # because those lines have not changed since their releases: make older-mutants runs them.
 # A run with --record rewrites runs/signoff.csv once a level, so it keeps to one lane.
 SIGNOFF_FLAGS ?=
-LANES ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,4)
+LANES ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,5)
 LAYOUT_THREADS ?= 8
 CORES := $(shell nproc)
 LANE_THREADS ?= $(shell echo $$(( $(CORES) / $(LANES) )))
@@ -125,8 +132,8 @@ LANE_JOBS ?= $(LANE_THREADS)
 LAYOUT_MAKE = $(MAKE) -j1 THREADS=$(LAYOUT_THREADS)
 LANE_MAKE = $(MAKE) -j1
 
-.PHONY: signoff-layouts signoff-lanes layout-1_0 layout-1g1 layout-compact layout-lp
-.PHONY: lane-1_0 lane-1g1 lane-compact lane-lp
+.PHONY: signoff-layouts signoff-lanes layout-1_0 layout-1g1 layout-compact layout-lp layout-m8
+.PHONY: lane-1_0 lane-1g1 lane-compact lane-lp lane-m8
 
 signoff:
 	@echo "cores $(CORES), layouts at $(LAYOUT_THREADS) threads one at a time, $(LANES) lanes at $(LANE_THREADS) threads, $(LANE_JOBS) mutant builds at once"
@@ -134,10 +141,10 @@ signoff:
 	$(MAKE) -j1 signoff-layouts
 	$(MAKE) release-defs
 	@date +'lanes start %H:%M:%S'
-	$(MAKE) -j $(LANES) -Orecurse THREADS=$(LANE_THREADS) MUTANT_JOBS=$(LANE_JOBS) lane-1_0 lane-1g1 lane-compact lane-lp
+	$(MAKE) -j $(LANES) -Orecurse THREADS=$(LANE_THREADS) MUTANT_JOBS=$(LANE_JOBS) lane-1_0 lane-1g1 lane-compact lane-lp lane-m8
 	@date +'lanes end %H:%M:%S'
 
-signoff-layouts: layout-1_0 layout-1g1 layout-compact layout-lp
+signoff-layouts: layout-1_0 layout-1g1 layout-compact layout-lp layout-m8
 
 layout-1_0:
 	$(LAYOUT_MAKE) final handoff
@@ -152,6 +159,9 @@ layout-compact:
 
 layout-lp:
 	$(LAYOUT_MAKE) lp
+
+layout-m8:
+	$(LAYOUT_MAKE) m8
 
 lane-1_0:
 	$(LANE_MAKE) final
@@ -195,6 +205,17 @@ lane-lp:
 	$(LANE_MAKE) lp-mutants
 	$(LANE_MAKE) lp-synth
 	$(SIGNOFF) run signoff/pfu_lp.toml --out $(BUILD)/signoff/pfu_lp -j $(THREADS) $(SIGNOFF_FLAGS)
+
+lane-m8:
+	$(LANE_MAKE) m8-checks
+	$(LANE_MAKE) m8-pin-wires
+	$(LANE_MAKE) m8-pin-wires-bad
+	$(LANE_MAKE) m8-saturation
+	$(LANE_MAKE) m8-bench
+	$(LANE_MAKE) m8-gate-audit
+	$(LANE_MAKE) m8-mutants
+	$(LANE_MAKE) m8-synth
+	$(SIGNOFF) run signoff/pfu_m8.toml --out $(BUILD)/signoff/pfu_m8 -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Mutant runs of the changed lines of releases 1.1, 1.2 and 1.3, outside the release run
 .PHONY: older-mutants

@@ -824,3 +824,132 @@ flops, the estimates and the checks.
        opens without its load or a macro sees an edge without its chip
        enable. The mutant run carries it.
      - ``make lp-gate-audit``; ``make lp-mutants``
+
+Release 1.6: the data store on two macros
+-----------------------------------------
+
+The plan of release 1.6 (doc/memory_m8.rst, as first written) was read against
+the requirements and the 1.5 specification by a reviewer who had no part in it.
+The reviewer worked a hit, a miss with its install into both halves, a hit
+after an install, the fill mux of each half, scan shift through the eight SRAM
+gates, both resets in mid-traffic and the epoch sweep, and recomputed the kit
+figures, the channel tracks, the read path at SS, the drop and the power
+estimate. The reviewer read the first placement's reports and the log of a
+first sign-off run, and ran no flow. None of the functional cases failed. The
+read path from a data SRAM to its register uses about 82 ps of the 657 ps
+budget of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - m1
+     - The plan booked the data SRAMs' clock at 4 x 1.345 pJ x 0.476 =
+       2.56 mW and left 5.35 mW to the write data pins. The views charge
+       1.345 pJ on both edges, and the workload duty is 0.738, so the clock
+       is 7.94 mW and the pins draw 0.07 mW. The estimate of 43.6 mW was
+       2.6 mW high.
+     - medium
+     - The estimate is 3.97 mW for the two data SRAMs' clock and about
+       41.0 mW for the block, with 4.0 mW of margin.
+     - ``make m8-power-table``; sign-off ``goals``
+   * - m2
+     - The frozen check started from release 1.0's routed DEF, which names
+       ``fakeram_256x128``. The 1.6 level reads only the views of its own
+       macros, and the first sign-off run failed there.
+     - serious
+     - The check starts from 1.0's routed DEF less its four data SRAMs and
+       their pin connections (``make m8-frame``), which keeps the outline,
+       ports, pins and pin order.
+     - sign-off ``frozen``
+   * - m3
+     - The plan said that the current per via stack stays that of 1.5. Each
+       256x128 macro had two strap pairs over it, so 1.6 draws 1.43 mA a pair
+       against 1.07 mA, 33% more.
+     - minor
+     - The plan gives both figures. The worst node is a standard cell.
+     - sign-off ``ir``
+   * - m4
+     - The channel tracks were counted on 18.19 um, while the gap between the
+       macros is 20.21 um, the strap stacks block some 64 to 92 tracks, and
+       the walker reads 192 fill bits, not 256.
+     - minor
+     - The plan recounts supply (about 660 tracks) and demand (about 720
+       wires). Its conclusion stands.
+     - ``make m8-edge-congestion``; router violations 0
+   * - m5
+     - The 1.5 column of the power table added cell leakage twice.
+     - minor
+     - The row is removed.
+     - doc/memory_m8.rst
+   * - m6
+     - The table gave the SRAMs' 218 ps as the delay at SS. The view is
+       typical only, and sign-off derates it to about 240 ps.
+     - minor
+     - The table says so and marks the figure as an estimate.
+     - sign-off ``slack``
+   * - m7
+     - The plan named no change to the integration notes, which still count
+       eight gated SRAMs stepping 21.5 mW at a hit burst.
+     - minor
+     - The integration notes have a section on release 1.6.
+     - doc/integration.rst
+   * - m8
+     - Small text faults: the global route cleared in its sixth extra pass,
+       column 3 stands 2.81 um east of the channel, and the plan announced
+       review rows before the review.
+     - note
+     - Corrected.
+     - doc/memory_m8.rst
+
+The review of release 1.5 (read at its records) raised four more points, which
+release 1.6 answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - r1
+     - Release 1.5 placed 2,627 hold buffers against 1,444 in its baseline,
+       and nothing accounted for them by cause.
+     - medium
+     - ``flow/hold_report.tcl`` counts them by launch and capture group. The
+       cause is scan links between the branches of two clock gates (1,186 of
+       3,074 such links buffered). Release 1.6 stitches the flops of one gate
+       together.
+     - ``make hold-report``; run 25_layout_m8
+   * - r2
+     - The flow gave the SRAM clock pins at 276.0 to 306.1 ps, the clock
+       report at 253.2 ps on average.
+     - minor
+     - The first is the clock stage's placement estimate, with the clock
+       priced on M2 to M7; the second is routed and extracted. The 1.6 clock
+       stage prices the clock on M4 to M7 as it is routed, and its report
+       says that it is an estimate. The record gives the clock report's
+       figure.
+     - ``make clock-report``; run 25_layout_m8
+   * - r3
+     - The route stage's incremental route reported 733 tracks of overflow
+       before its passes, and the log did not give the result.
+     - minor
+     - The stage reads the overflow of its saved global routes, prints it
+       and fails when it is not zero or cannot be read.
+     - ``make route-overflow-bad``; route stage log
+   * - r4
+     - The 1.91 mW saved in logic and repair was put down to the fill read
+       bus, which the views drove unknown.
+     - minor
+     - The activity report counts the read bus changes to and from unknown
+       (91.8% on the fill bus in the baseline). The bus explains about
+       0.06 mW. The write data repair buffers explain 1.64 mW.
+     - ``make activity-report``; doc/power_lp.rst

@@ -169,8 +169,8 @@ up (``make power-table-bad``).
 
 "Other" holds the eight clock gates (0.014 mW) and the 468 spare and tie
 cells (0.063 mW). Repair counts the buffers and cells that timing and design
-rule repair added. Most of it in ``u_fill_buffer`` drives the 512-bit read bus
-of the fill SRAMs across the die to the data registers and the list walker.
+rule repair added. Most of it in ``u_fill_buffer`` carries the 512-bit write
+data from the R input buffer to the fill SRAMs (see Results).
 
 Activity
 --------
@@ -668,10 +668,27 @@ tables (baseline run 22, release 1.5 run 23):
 The register gates came within 0.05 mW of their estimates each. The tree
 saved twice the estimate, because most of the 611 tree buffers of 1.5 sit
 below gates that are closed in most cycles. The logic and repair buffers,
-which the plan did not count, saved 1.91 mW: the fill SRAMs' read bus now
-holds between reads, where the views drove it unknown after every idle edge,
-and the repair buffers of ``u_fill_buffer`` fell from 2.18 to 0.54 mW. In the
-standard cells alone the measures saved 7.45 mW, against 4.93 mW planned.
+which the plan did not count, saved 1.91 mW. In the standard cells alone the
+measures saved 7.45 mW, against 4.93 mW planned.
+
+Most of the 1.91 mW is not on the fill read bus. The activity report, with a
+read probe on each macro (``make activity-report``), counts the changes of
+each read bus over the workload run. In the baseline 1,024,000 of the
+1,115,803 changes on the fill read bus (91.8%) were to or from unknown, which
+the views drive after every edge without a chip enable. In 1.5 the share is
+6.5%. The sign-off simulation gives each unknown a fixed value, so such a
+change counted as a whole toggle where that value differed from the data and
+not at all where it matched. It counted 638,574 toggles on the bus in the
+baseline and 302,355 in 1.5. The 1,218 cells between the bus and the data
+registers drew 0.250 mW in the baseline and 0.191 mW in 1.5, so the bus's
+share of the 1.91 mW is about 0.06 mW. Taken apart, the unknown changes
+account for 0.09 mW of saving, and 1.5's real toggles, which hold the data
+between reads, cost 0.03 mW back. The saving lies instead in the 1,212 repair
+buffers between the R input buffer and the fill SRAMs' write data pins, which
+fell from 2.16 to 0.52 mW (1.64 mW), because the baseline loaded the R input
+buffer in every cycle and 1.5 only with a beat. About 0.21 mW was not broken
+down. These figures are linear estimates from the two sign-off power tables
+and rest on the views.
 
 .. list-table:: Timing and layout (sign-off and own reports, run 23_layout_lp)
    :header-rows: 1

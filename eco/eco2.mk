@@ -148,7 +148,7 @@ eco2-xcheck-bad: eco2
 # the 1.4 release run. runs/release_defs.sha256 holds their hashes (paths from the build folder).
 # A copy with one byte changed must fail the comparison.
 .PHONY: release-defs
-release-defs: speed eco2 compact $(PD_DIR)/8_final.odb
+release-defs: speed eco2 compact lp $(PD_DIR)/8_final.odb
 	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release_defs.sha256
 	@mkdir -p $(ECO2_DIR)/defs_bad/1g1/pd $(ECO2_DIR)/defs_bad/pd
 	cp $(PD_DIR)/8_final.def $(ECO2_DIR)/defs_bad/pd/8_final.def

@@ -38,6 +38,9 @@ def occurrences(text, part):
 
 def base_text(path, base):
     if base:
+        # A file that the base does not have is new, so every line of it is changed
+        if not os.path.isfile(os.path.join(base, os.path.basename(path))):
+            return ""
         with open(os.path.join(base, os.path.basename(path))) as handle:
             return handle.read()
     result = subprocess.run(["git", "-C", REPOSITORY, "show", f"HEAD:{path}"], capture_output=True, text=True)

@@ -19,7 +19,8 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
-puts $report "corner $process, design $::env(DESIGN_DB)"
+puts $report "corner $process, design $::env(DESIGN_DB), parasitics $::env(SPEF_FILE)"
+puts $report "late rising arrivals from the clock port, derated as the constraints set"
 
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -28,6 +29,24 @@ proc output_iterm {inst} {
     }
   }
   return ""
+}
+
+# Clock input of the cell that drives a macro pin: the gate's clock, or a buffer's input
+proc driver_input {iterm} {
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  set inputs {}
+  foreach input [$inst getITerms] {
+    if {[$input isClocked]} {
+      return $input
+    }
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend inputs $input
+    }
+  }
+  if {[llength $inputs] != 1} {
+    error "no single clock input on [$inst getName], which drives [[$iterm getInst] getName]"
+  }
+  return [lindex $inputs 0]
 }
 
 proc arrival {inst pin_name} {
@@ -54,6 +73,7 @@ foreach port {clk hclk} {
   set registers {}
   set gated_registers 0
   set macros {}
+  set macro_drivers {}
   set queue [list [list [[$block findBTerm $port] getNet] 0 0]]
   for {set index 0} {$index < [llength $queue]} {incr index} {
     lassign [lindex $queue $index] net level gated
@@ -66,6 +86,8 @@ foreach port {clk hclk} {
       set name [$master getName]
       if {[$master isBlock]} {
         lappend macros [arrival $inst [[$iterm getMTerm] getName]]
+        set input [driver_input $iterm]
+        lappend macro_drivers [arrival [$input getInst] [[$input getMTerm] getName]]
         set depth [expr {max($depth, $level)}]
       } elseif {[string match ICG* $name]} {
         incr gates
@@ -96,6 +118,9 @@ foreach port {clk hclk} {
     set macro_mean [expr {[tcl::mathop::+ {*}$macros] / [llength $macros]}]
     puts $report [format "clock %s macros: %d, insertion %s, lead on the registers' mean %.1f ps" $port [llength $macros] \
       [summary $macros] [expr {$register_mean - $macro_mean}]]
+    set driver_mean [expr {[tcl::mathop::+ {*}$macro_drivers] / [llength $macro_drivers]}]
+    puts $report [format "clock %s macro drivers: insertion at their clock input %s, %.1f ps on to the macro pins" $port \
+      [summary $macro_drivers] [expr {$macro_mean - $driver_mean}]]
   }
 }
 close $report

@@ -50,6 +50,7 @@ repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 route_globally -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+source [file join [file dirname [info script]] .. tools route_overflow.tcl]
 
 estimate_parasitics -global_routing
 report_worst_slack -max >> $reports/route_global_slack.txt
@@ -91,5 +92,6 @@ if {[file exists $reports/route_drc.rpt]} {
   close $drc
 }
 set report [open $reports/route.txt w]
+puts $report $route_overflow
 puts $report "router violations $violations"
 close $report

@@ -47,7 +47,9 @@ report were made on the same copy and database.
      - 4,175 of about 9,000
 
 The standard cells draw 2.1 mW more than release 1.1's 21.5 mW. The
-repair buffers of ``u_fill_buffer`` alone draw 2.18 mW: they carry the fill
-SRAMs' 512-bit read bus, which the views drive unknown after every idle clock
-edge, so it toggles with each read. doc/power_lp.rst takes its tables and the
+repair buffers of ``u_fill_buffer`` alone draw 2.18 mW. This record first
+said that they carry the fill SRAMs' read bus. The read probes added for
+release 1.6 show that 1,212 of them carry the write data from the R input
+buffer to the fill SRAMs, which the baseline loads in every cycle
+(doc/power_lp.rst, Results). doc/power_lp.rst takes its tables and the
 plan's estimates from this run.

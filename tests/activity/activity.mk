@@ -1,7 +1,7 @@
 # ACTIVITY OF THE WORKLOAD RUN
-# The probes are bound into the release's own bench in its own copy: one per clock gate and SRAM
-# wrapper, and one bank probe written from the bank list. The report also counts the flops behind
-# a clock gate in the copy's synthesized netlist, which must exist.
+# The probes are bound into the release's own bench in its own copy: one per clock gate, SRAM
+# wrapper and SRAM macro model, and one bank probe written from the bank list. The report also
+# counts the flops behind a clock gate in the copy's synthesized netlist, which must exist.
 ACTIVITY_SRC ?= $(abspath $(BUILD))/lp_base/src
 ACTIVITY_NETLIST ?= $(abspath $(BUILD))/lp_base/synth/pfu.v
 ACTIVITY_BANKS ?= tests/activity/banks_1_3.txt
@@ -48,8 +48,9 @@ activity-report: activity-netlist $(ACTIVITY_DIR)/workload.log
 
 # BAD INPUTS
 # The report must refuse the good run's log with one SRAM line dropped and one gate line garbled,
-# and a bank list with a bank over a signal that the design does not have. The simulator stops
-# that bench at elaboration, so its run is short.
+# the log with one read data line dropped, one garbled and one whose unknown count is not whole
+# words, the log without read data lines, and a bank list with a bank over a signal that the
+# design does not have. The simulator stops that bench at elaboration, so its run is short.
 ACTIVITY_BAD_DIR = $(ACTIVITY_DIR)/bad
 
 activity-report-bad: activity-netlist $(ACTIVITY_DIR)/workload.log
@@ -67,10 +68,29 @@ activity-report-bad: activity-netlist $(ACTIVITY_DIR)/workload.log
 	@grep -q 'SRAM probes were bound' $(ACTIVITY_BAD_DIR)/log.txt
 	@grep -q 'clock gate probes were bound' $(ACTIVITY_BAD_DIR)/log.txt
 
+	sed -f tests/activity/spoil_read.sed $(ACTIVITY_DIR)/workload.log > $(ACTIVITY_BAD_DIR)/read.log
+	@test "$$(diff $(ACTIVITY_DIR)/workload.log $(ACTIVITY_BAD_DIR)/read.log | grep -c '^[<>]')" -eq 5 || \
+	  { echo "the edit does not drop one read line and change two"; exit 1; }
+	@if $(ACTIVITY_TOOL) report --log $(ACTIVITY_BAD_DIR)/read.log --count $(ACTIVITY_DIR)/netlist.txt \
+	  --banks $(ACTIVITY_BANKS) --source $(ACTIVITY_SRC) > $(ACTIVITY_BAD_DIR)/read.txt; then \
+	  cat $(ACTIVITY_BAD_DIR)/read.txt; echo "the report passed a spoiled read data log"; exit 1; fi
+	@cat $(ACTIVITY_BAD_DIR)/read.txt
+	@grep -q "unparsed line 'ACTIVITY READ pfu_tb.dut.u_fill_buffer.u_fill0.u_macro.activity_probe" $(ACTIVITY_BAD_DIR)/read.txt
+	@grep -q 'SRAM u_fill_buffer.u_fill1: in the netlist, no read data line in the log' $(ACTIVITY_BAD_DIR)/read.txt
+	@grep -q 'SRAM read probes were bound' $(ACTIVITY_BAD_DIR)/read.txt
+	@grep -q 'read data u_tag_lookup.u_tag0.u_macro: .* not whole words of 21 bits' $(ACTIVITY_BAD_DIR)/read.txt
+
+	grep -v '^ACTIVITY READ ' $(ACTIVITY_DIR)/workload.log > $(ACTIVITY_BAD_DIR)/unread.log
+	@if $(ACTIVITY_TOOL) report --log $(ACTIVITY_BAD_DIR)/unread.log --count $(ACTIVITY_DIR)/netlist.txt \
+	  --banks $(ACTIVITY_BANKS) --source $(ACTIVITY_SRC) > $(ACTIVITY_BAD_DIR)/unread.txt; then \
+	  cat $(ACTIVITY_BAD_DIR)/unread.txt; echo "the report passed a log without read data"; exit 1; fi
+	@cat $(ACTIVITY_BAD_DIR)/unread.txt
+	@grep -q 'no SRAM read line' $(ACTIVITY_BAD_DIR)/unread.txt
+
 	cat $(ACTIVITY_BANKS) tests/activity/bank_missing.txt > $(ACTIVITY_BAD_DIR)/banks.txt
 	@if $(MAKE) --no-print-directory activity-report ACTIVITY_BANKS=$(ACTIVITY_BAD_DIR)/banks.txt \
 	  ACTIVITY_NAME=$(ACTIVITY_NAME)/bad/banks > $(ACTIVITY_BAD_DIR)/banks.log 2>&1; then \
 	  cat $(ACTIVITY_BAD_DIR)/banks.log; echo "the report passed a bank over a missing signal"; exit 1; fi
 	@grep '^ACTIVITY ERROR' $(ACTIVITY_BAD_DIR)/banks.log
 	@grep -q '^ACTIVITY ERROR: bank u_retire.missing: signal not found' $(ACTIVITY_BAD_DIR)/banks.log
-	@echo "the activity report refused both bad inputs"
+	@echo "the activity report refused every bad input"

@@ -352,7 +352,9 @@ LOG_PATTERNS = {
     "GATE": re.compile(r"^ACTIVITY GATE (\S+) cycles (\d+) open (\d+)$"),
     "SRAM": re.compile(r"^ACTIVITY SRAM (\S+) kind (\S+) cycles (\d+) enabled (\d+) writes (\d+)$"),
     "BANK": re.compile(r"^ACTIVITY BANK (\S+) edges (\d+) clocked (\d+) load (\d+) need (\d+)$"),
-    "PROBES": re.compile(r"^ACTIVITY PROBES gates (\d+) srams (\d+)$"),
+    "READ": re.compile(r"^ACTIVITY READ (\S+) kind (\S+) bits (\d+) edges (\d+) toggles (\d+) unknown (\d+) "
+                       r"two_state (\d+)$"),
+    "PROBES": re.compile(r"^ACTIVITY PROBES gates (\d+) srams (\d+) reads (\d+)$"),
 }
 
 
@@ -364,7 +366,7 @@ def instance(path, where, errors):
 
 
 def read_log(path, errors):
-    log = {"gates": {}, "srams": {}, "banks": {}, "figures": {}}
+    log = {"gates": {}, "srams": {}, "reads": {}, "banks": {}, "figures": {}}
     if not os.path.isfile(path):
         errors.append(f"simulation log {path} not found")
         return None
@@ -395,7 +397,7 @@ def read_log(path, errors):
             errors.append(f"{where}: unparsed line '{line}'")
             continue
         if kind == "PROBES":
-            log["probes"] = (int(match.group(1)), int(match.group(2)))
+            log["probes"] = tuple(int(match.group(k)) for k in range(1, 4))
             continue
         name = match.group(1)
         if kind == "BANK":
@@ -405,9 +407,11 @@ def read_log(path, errors):
             key = instance(name, where, errors)
             if key is None:
                 continue
-            table = log["gates"] if kind == "GATE" else log["srams"]
+            table = {"GATE": log["gates"], "SRAM": log["srams"], "READ": log["reads"]}[kind]
             if kind == "GATE":
                 record = (int(match.group(2)), int(match.group(3)))
+            elif kind == "READ":
+                record = (match.group(2), *(int(match.group(k)) for k in range(3, 8)))
             else:
                 record = (match.group(2), int(match.group(3)), int(match.group(4)), int(match.group(5)))
         if key in table:
@@ -465,17 +469,19 @@ def check(args):
         errors.append(f"simulation log {args.log}: the bench exited with status {log['exit']}")
 
     # Sections
-    for section, label in (("gates", "clock gate"), ("srams", "SRAM"), ("banks", "bank")):
+    for section, label in (("gates", "clock gate"), ("srams", "SRAM"), ("reads", "SRAM read"), ("banks", "bank")):
         if not log[section]:
             errors.append(f"simulation log {args.log}: no {label} line")
     if "probes" not in log:
         errors.append(f"simulation log {args.log}: no probe count line")
     else:
-        gates, srams = log["probes"]
+        gates, srams, reads = log["probes"]
         if gates != len(log["gates"]):
             errors.append(f"{gates} clock gate probes were bound, {len(log['gates'])} gate lines read")
         if srams != len(log["srams"]):
             errors.append(f"{srams} SRAM probes were bound, {len(log['srams'])} SRAM lines read")
+        if reads != len(log["reads"]):
+            errors.append(f"{reads} SRAM read probes were bound, {len(log['reads'])} read lines read")
 
     # Core cycles
     core = set()
@@ -494,6 +500,28 @@ def check(args):
     bench_cycles = log["figures"].get("cycles")
     if core and bench_cycles is not None and abs(cycles - bench_cycles) > 2:
         errors.append(f"probes counted {cycles} core cycles, the bench {bench_cycles}")
+
+    # Read data
+    # Every count compares the data of two successive macro clock edges, so no bit changes more
+    # often than the macro is clocked, and an unknown change takes all bits of the word at once.
+    for name, record in log["reads"].items():
+        kind, bits, edges, toggles, unknown, two_state = record
+        wrapper = log["srams"].get(parent_of(name))
+        if not re.match(rf"^\d+x{bits}$", kind):
+            errors.append(f"read data {name}: {bits} bits for a {kind} macro")
+        if wrapper is not None and wrapper[0] != kind:
+            errors.append(f"read data {name}: a {kind} macro in a {wrapper[0]} wrapper")
+        if edges == 0:
+            errors.append(f"read data {name}: zero macro clock edges")
+            continue
+        if edges > cycles:
+            errors.append(f"read data {name}: {edges} macro clock edges in {cycles} core cycles")
+        if wrapper is not None and edges < wrapper[2]:
+            errors.append(f"read data {name}: {edges} macro clock edges for {wrapper[2]} chip enables")
+        if toggles + unknown > bits * edges or two_state > bits * edges:
+            errors.append(f"read data {name}: more changes than {bits} bits in {edges} edges")
+        if unknown % bits:
+            errors.append(f"read data {name}: {unknown} unknown changes are not whole words of {bits} bits")
 
     # Banks
     for bank in banks:
@@ -529,6 +557,11 @@ def check(args):
             errors.append(f"SRAM {name}: in the log, not in the netlist")
         for name in sorted(set(log["gates"]) - set(count["gates"])):
             errors.append(f"clock gate {name}: in the log, not in the netlist")
+        read_srams = {parent_of(name) for name in log["reads"]}
+        for name in sorted(set(count["srams"]) - read_srams):
+            errors.append(f"SRAM {name}: in the netlist, no read data line in the log")
+        for name in sorted(read_srams - set(count["srams"])):
+            errors.append(f"SRAM {name}: read data in the log, not in the netlist")
     return errors, (banks, count, log, cycles)
 
 
@@ -564,6 +597,33 @@ def report(args, banks, count, log, cycles):
                      f"{duty(writes, total):.4f}"])
     out += table(["instance", "macro", "ce cycles", "ce duty", "writes", "write duty"], rows,
                  "<<>>>>")
+    out.append("")
+
+    out.append("SRAM READ DATA")
+    out.append("Counts are summed over the bits of each macro's read data. Toggles change between known")
+    out.append("values, and unknown counts a bit once whenever it becomes or stops being unknown, by the")
+    out.append("macro model's rule. Two-state counts what the two-state bench saw, the simulator's stand-in")
+    out.append("for unknown included. Changes per bit are per core cycle.")
+    rows = []
+    buses = {}
+    for name in sorted(log["reads"]):
+        kind, bits, edges, toggles, unknown, two_state = log["reads"][name]
+        bus = buses.setdefault(unit_of(name), [0, 0, 0, 0])
+        for k, value in enumerate((bits, toggles, unknown, two_state)):
+            bus[k] += value
+        rows.append([name, kind, str(edges), str(toggles), str(unknown),
+                     f"{duty(unknown, toggles + unknown):.3f}", str(two_state),
+                     f"{duty(toggles + unknown, bits * cycles):.4f}"])
+    out += table(["instance", "macro", "edges", "toggles", "unknown", "unknown share", "two-state",
+                  "changes per bit"], rows, "<<>>>>>>")
+    out.append("")
+    rows = []
+    for unit in sorted(buses):
+        bits, toggles, unknown, two_state = buses[unit]
+        rows.append([unit, str(bits), str(toggles), str(unknown), str(toggles + unknown),
+                     f"{100 * duty(unknown, toggles + unknown):.1f}", str(two_state)])
+    out += table(["read bus of", "bits", "toggles", "unknown", "all changes", "unknown %", "two-state"], rows,
+                 "<>>>>>>")
     out.append("")
 
     out.append("CLOCK GATE ENABLES")

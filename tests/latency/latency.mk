@@ -9,7 +9,7 @@ LATENCY_PROBE_MK := $(CURDIR)/tests/latency/probe.mk
 LATENCY_SUMMARY := python3 $(CURDIR)/tests/latency/latency_summary.py
 LATENCY_RUNS := test=hits test=review
 LATENCY_PERIODS := 1.0 0.909
-LATENCY_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
+LATENCY_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 HIT_LATENCY_BOUND ?= 9
 
 latency_source_1.0 = $(CURDIR)
@@ -18,11 +18,12 @@ latency_source_1.2 = $(abspath $(SPEED_SRC))
 latency_source_1.3 = $(abspath $(ECO2_SRC))
 latency_source_1.4 = $(abspath $(COMPACT_SRC))
 latency_source_1.5 = $(abspath $(LP_SRC))
+latency_source_1.6 = $(abspath $(M8_SRC))
 
 .PHONY: hit-latency hit-latency-bad latency-sources
 
 latency-sources:
-	$(MAKE) --no-print-directory eco-src speed-src eco2-src compact-src lp-src > /dev/null
+	$(MAKE) --no-print-directory eco-src speed-src eco2-src compact-src lp-src m8-src > /dev/null
 
 # latency_build: release folder, source folder, NUM_MAD
 # The bench is built by the copy's own bench target with no runs, and the probe added to its files.
