@@ -89,6 +89,14 @@ SRAM views and are estimates.
 
 ## Status
 
+Release 1.6 (level `pfu_m8`, doc/memory_m8.rst) is in work at commit 2a4db8b:
+the 1.5 function with the data store on two 256x256 macros. Run 25_layout_m8
+gave SIGNOFF PASS with `--record` on this build: 40.43 mW at the workload
+(goal at most 45.0) and 15.66 mW in the standard cells (goal at most 17.0),
+setup +55.6 ps at SS, hold +14.2 ps at FF, estimates where the SRAM views
+enter. Its release run, `make release` with all seven levels, has not been
+run, so 1.6 is not released.
+
 Release 1.5 (level `pfu_lp`, doc/release_notes.rst), commit 9469754, signed
 off: run 24_release_1_5, `make release` from a clean clone beside the locked
 limits, gave SIGNOFF PASS under the release bars for all six levels, `pfu`,
