@@ -79,34 +79,40 @@ proc pin_to_register {from to from_name to_name} {
 # routed length of the net that the pin drives, and the late delay from the pin to the register.
 set report [open $::env(REPORT) w]
 puts $report "corner $process, design $::env(DESIGN_DB), parasitics $::env(SPEF_FILE)"
-set rows {}
+# The pins are counted before any is traced or timed, so that a database with other data SRAMs
+# stops on their pin count and not on a missing view.
+set pins {}
 foreach half {0 1} {
   set macro [$block findInst u_data_store.u_data$half.u_macro]
   if {$macro eq "NULL"} {
     error "no data SRAM u_data_store.u_data$half.u_macro"
   }
   foreach iterm [$macro getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if {![string match rd_out* $pin_name]} {
-      continue
+    if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+      lappend pins [list $half $macro $iterm]
     }
-    set register [first_register $iterm]
-    if {$register eq ""} {
-      error "rd_out pin $pin_name of u_data$half reaches no register"
-    }
-    lassign [centre [$iterm getBBox]] pin_x pin_y
-    lassign [centre [$register getBBox]] register_x register_y
-    set distance [microns [expr {abs($pin_x - $register_x) + abs($pin_y - $register_y)}]]
-    set wire [$iterm getNet]
-    set length [microns [expr {[$wire getWire] eq "NULL" ? 0 : [[$wire getWire] getLength]}]]
-    set from [get_pins "[$macro getName]/$pin_name"]
-    set to [get_pins "[[$register getInst] getName]/[[$register getMTerm] getName]"]
-    set delay [pin_to_register $from $to [$macro getName]/$pin_name [[$register getInst] getName]/[[$register getMTerm] getName]]
-    lappend rows [list u_data$half/$pin_name [[$register getInst] getName] $distance $length $delay]
   }
 }
-if {[llength $rows] != 512} {
-  error "found [llength $rows] read data pins, expected 512"
+if {[llength $pins] != 512} {
+  error "found [llength $pins] read data pins, expected 512"
+}
+set rows {}
+foreach pin $pins {
+  lassign $pin half macro iterm
+  set pin_name [[$iterm getMTerm] getName]
+  set register [first_register $iterm]
+  if {$register eq ""} {
+    error "rd_out pin $pin_name of u_data$half reaches no register"
+  }
+  lassign [centre [$iterm getBBox]] pin_x pin_y
+  lassign [centre [$register getBBox]] register_x register_y
+  set distance [microns [expr {abs($pin_x - $register_x) + abs($pin_y - $register_y)}]]
+  set wire [$iterm getNet]
+  set length [microns [expr {[$wire getWire] eq "NULL" ? 0 : [[$wire getWire] getLength]}]]
+  set from [get_pins "[$macro getName]/$pin_name"]
+  set to [get_pins "[[$register getInst] getName]/[[$register getMTerm] getName]"]
+  set delay [pin_to_register $from $to [$macro getName]/$pin_name [[$register getInst] getName]/[[$register getMTerm] getName]]
+  lappend rows [list u_data$half/$pin_name [[$register getInst] getName] $distance $length $delay]
 }
 
 foreach {title index} {"longest distance" 2 "longest routed net" 3 "largest delay" 4} {
