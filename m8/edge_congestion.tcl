@@ -12,7 +12,7 @@ read_def $::env(DEF_FILE)
 # The placed design is routed globally with the layers and track reserve of the placement stage,
 # so the map shows what the router will meet in front of the macro pin edges.
 set_routing_layers -signal M2-M7 -clock M2-M7
-global_route -allow_congestion
+global_route -allow_congestion -verbose
 gui::set_heatmap Routing rebuild
 
 # EDGE AREAS

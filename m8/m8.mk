@@ -188,13 +188,15 @@ $(M8_DIR)/pd/pin_edge.png: $(M8_DIR)/pd/8_final.odb m8/pin_edge_picture.tcl
 .PHONY: m8-picture m8-edge-congestion
 m8-picture: $(M8_DIR)/pd/pin_edge.png
 
-# The routing congestion in front of both pin edges of the placed design
+# The routing congestion in front of both pin edges of the placed design, with the global route's
+# final overflow, which the target prints and without which it fails
 m8-edge-congestion: m8-place
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(M8_DIR)/pd/5_place.def \
 	  IMAGE_PREFIX=$(M8_DIR)/pd/edge_congestion IMAGE_WIDTH=480 $(M8_PICTURE_TOOL) m8/edge_congestion.tcl \
 	  > $(M8_DIR)/pd/edge_congestion.log 2>&1 || { tail -n 5 $(M8_DIR)/pd/edge_congestion.log; exit 1; }
 	@! grep -q 'GUI-0066' $(M8_DIR)/pd/edge_congestion.log || { echo "the heat map was empty"; exit 1; }
-	grep -E 'GRT-(9038|0096|9011)' $(M8_DIR)/pd/edge_congestion.log | tail -n 3
+	grep -A 12 'GRT-0096' $(M8_DIR)/pd/edge_congestion.log | grep -E '^Total ' || \
+	  { echo "no final congestion report in $(M8_DIR)/pd/edge_congestion.log"; exit 1; }
 
 # POWER BY GROUP AGAINST 1.5
 # The sign-off power tables of 1.5 and 1.6 by unit and kind, with the data macros apart.
