@@ -778,3 +778,83 @@ build/lp/handoff at 1.0 ns, each corner written in a session of its own. The
 registers (``make clock-report``, run 23_layout_lp), 21.3 ps more than the
 baseline layout of the 1.3 function, because the gated banks sit one gate
 deeper. The top balances its tree to the latency in the views, as for 1.1.
+
+
+Release 1.6: the data store on two macros
+-----------------------------------------
+
+Release 1.6 (``pfu_m8``) drops into the place of release 1.1, as 1.5 does. Its
+outline, keep-out, corridor, ports, pins and pin order are those of release
+1.0 (sign-off frozen check), its abstract equals 1.1's (own check, 0
+differences), and its function, port budgets and software rules are those of
+release 1.5. A top built for 1.1 or 1.5 takes it without a floorplan change.
+What the top sees change is the list of memories inside the block, and with
+it the memory test, the current step and the drop (doc/memory_m8.rst).
+
+Memories. The block holds eight SRAM macros in place of ten, so a GPU of
+four blocks holds 32 in place of 40:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - instance in ``pfu.v``
+     - master
+     - use
+   * - ``u_tag_lookup.u_tag0.u_macro`` to ``u_tag3.u_macro``
+     - ``fakeram7_64x21``
+     - tag ways, as in 1.5
+   * - ``u_data_store.u_data0.u_macro``
+     - ``fakeram7_256x256``
+     - bits 0 to 255 of every record
+   * - ``u_data_store.u_data1.u_macro``
+     - ``fakeram7_256x256``
+     - bits 256 to 511 of every record
+   * - ``u_fill_buffer.u_fill0.u_macro``, ``u_fill1.u_macro``
+     - ``fakeram7_64x256``
+     - fill beats 0 and 1, as in 1.5
+
+The four ``fakeram_256x128`` of 1.5 are gone. For the top this means:
+
+* Memory test. Each macro needs its own test collar at the top, so each
+  block needs eight in place of ten, and the two data collars are for 256
+  rows of 256 bits. The macros stay in no scan chain, and ``scan_en`` holds
+  each macro's chip enable off while it opens the macro's clock gate, as in
+  1.5. The test plan must take the new instance names above.
+* Halo and supply. The macros sit inside the block's outline and abstract,
+  with their halos and channels inside it. Each data macro takes its VDD and
+  VSS on M4 stripes across its width, fed by three M9 strap pairs of the
+  block, so the top's supply hook-up is still the block's M9 pins, which have
+  not moved.
+* The hand-off GDS. As before, the SRAMs are black boxes in ``pfu.gds``,
+  because the kit has no layout for them, and the top merges the macro
+  layouts of its own memory source; it now needs ``fakeram7_256x256`` and no
+  longer ``fakeram_256x128``.
+
+Power intent. It is that of 1.5: one supply pair, no new domain, isolation
+or retention. Each of the eight SRAMs takes its clock through a gate enabled
+by its chip enable, and the block has 56 clock gates in all. At the workload
+run the block draws 40.43 mW and its standard cells 15.66 mW (run
+25_layout_m8, estimate), against 45.23 and 16.15 mW in 1.5. When a burst of
+hits starts, the four tag and two data SRAMs begin to take edges in the same
+cycle. At 2.69 mW each in their views that is about 16.1 mW, against 21.5 mW
+from eight SRAMs in 1.5, so the step the top's dynamic drop and decoupling
+plan allow for at each instance is smaller, and it comes from fewer, larger
+macros. The saving rests on the fakeram views, which give the 256x256 macro
+the same energy per clock edge as the 256x128; a memory compiler's views
+would likely give the wider macro more.
+
+Drop. The static drop analysis of the limits charges each 256x256 macro 3.0
+mW. No figure is specified for that macro: 3.0 mW keeps the data store at the
+6.0 mW of four 256x128 macros. The top must confirm it from its memory
+source. With it, the block's own static drop at the workload is 1.01 % on
+VSS and 0.99 % on VDD (run 25_layout_m8, estimate), so the top has 1.99 % per
+rail. Each strap pair over a data macro carries about a third more current
+than in 1.5.
+
+The timing views of release 1.6 come from ``make m8-checks`` into
+build/m8/handoff at 1.0 ns, each corner written in a session of its own. The
+``clk`` tree adds 269.1 ps on average at SS from the clock pin to the
+registers, and 248.5 ps to the macro clock pins (``make clock-report`` on the
+routed parasitics, run 25_layout_m8). The top balances its tree to the
+latency in the views, as for 1.1.

@@ -326,7 +326,9 @@ Results
 
 Run 25_layout_m8 laid out the copy at 8 threads and signed it off with
 ``--record`` (SIGNOFF PASS, all 29 applicable checks). Its own checks passed
-with their bad inputs. Figures at SS unless marked; power at the workload run,
+with their bad inputs. Release run 26_release_1_6 (commit 31d8c1a) laid the
+copy out again from a clean clone into the same DEF, and its sign-off figures
+equal run 25's. Figures at SS unless marked; power at the workload run,
 typical corner, and an estimate wherever the SRAM views enter.
 
 .. list-table:: Release 1.6 against release 1.5 (runs 25 and 24)

@@ -1,6 +1,111 @@
 Inishbofin-PFU release notes
 ============================
 
+Release 1.6
+-----------
+
+Release 1.6 is the function of release 1.5 with its data store on two
+``fakeram7_256x256`` macros in place of four ``fakeram_256x128``, level
+``pfu_m8``, at 1.0 GHz as a drop-in for release 1.1: same outline, keep-out,
+corridor, pins, pin order and abstract. The block has eight SRAM macros in
+place of ten, so a GPU top of four blocks has 32 in place of 40. It is a new
+layout, not an ECO. doc/memory_m8.rst is the plan with its results, and
+doc/design_review.rst holds its review (items m1 to m8) and the findings of
+the 1.5 review (r1 to r4). Run 25_layout_m8 signed the level off with
+``--record``. The release is commit 31d8c1a and its release run
+26_release_1_6 (runs/26_release_1_6.rst), which rebuilt releases 1.0 to 1.5
+as well and signed off all seven levels.
+
+What changed from 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+* The data store is two 256x256 macros (``m8/pfu_m8.patch``): ``u_data0``
+  holds bits 0 to 255 of every record and ``u_data1`` bits 256 to 511, both
+  read or written in the same cycle at the row that 1.5 used. Each has its own
+  wrapper, ``pfu_sram_256x256``, with the 1.5 SRAM clock gate on its chip
+  enable, so the block has eight SRAM gates and 56 gates in all.
+* The floorplan: each data SRAM faces east into a channel of 18.19 um in
+  front of its 522 pins, and each fill SRAM faces that channel. The tag SRAMs,
+  the keep-out, its corridor and the bit-slice columns to the east port keep
+  their places (column 3 at 159.28 um against 159.47 um in 1.5).
+* The pitch and offset of the M9 straps are frozen with the outline, so the
+  abstract stays that of 1.1.
+* Scan stitching keeps the flops of one clock gate together. There are still
+  twelve chains of at most 757 flops, and the hold buffers fell from 2,627
+  to 1,267.
+* The route stage reads the overflow of its saved global routes after the
+  repair at global route and stops when it is not zero or cannot be read (the
+  1.5 review, finding 3). The databases of releases 1.0 and 1.5 did not
+  change under it.
+
+Function, ports, port budgets, throughput, hit latency (7 cycles from the tag
+read), scan chains and software rules are those of 1.5.
+
+Delivered
+~~~~~~~~~
+
+``make m8-checks`` writes the views from the 1.6 database into
+build/m8/handoff at 1.0 ns and checks each one, the abstract against 1.1's.
+Figures are those of run 25_layout_m8 (sign-off, estimates where SRAM views
+or power are involved), which the release run repeated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - power at the workload
+     - 40.43 mW (1.5: 45.23 mW; goal at most 45.0)
+   * - standard cells
+     - 15.66 mW (1.5: 16.15 mW; goal at most 17.0)
+   * - data SRAMs
+     - 4.29 mW (1.5: 8.53 mW; 4.24 mW saving estimated, 4.24 mW measured)
+   * - setup at SS, TT, FF
+     - +55.6, +184.3, +237.3 ps
+   * - hold at FF, SS
+     - +14.2, +37.8 ps
+   * - static drop
+     - 1.01 % (VSS), 0.99 % (VDD)
+   * - cells synthesized, placed; SLVT share
+     - 29,976, 39,211; 5.69 %
+   * - hold buffers
+     - 1,267, 0.44 mW (1.5: 2,627, 0.53 mW)
+   * - clock tree at SS, routed
+     - 634 buffers, 56 gates, 9 levels; registers 269.1 ps, macros 248.5 ps
+       on average
+   * - read data wire, macro pin to register
+     - at most 2.40 um apart, 51.5 ps at SS
+   * - die, abstract
+     - 29,218 um^2 as 1.1; abstract equal to 1.1's (0 differences)
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The saving of the data SRAMs, 4.24 mW, is the clock energy of two macro
+  pins, and rests on the fakeram views. They give the 256x256 macro the same
+  energy per edge as the 256x128. A memory compiler's views usually charge a
+  wider macro more per access, so the saving would be smaller with them. The
+  cells alone saved 0.49 mW, which does not depend on the views.
+* The limits take 3.0 mW for each 256x256 macro in the drop analysis. No
+  figure is specified for that macro; the top must confirm it
+  (doc/integration.rst).
+* The block's current still steps when a burst of hits starts, now by about
+  16.1 mW within a cycle (four tag and two data SRAMs at 2.69 mW each), against
+  21.5 mW in 1.5.
+* Of the 1,267 hold buffers, 661 sit on the register banks loaded from ports,
+  whose gated clock arrives 28 to 30 ps after the port's reference, and 486 at
+  the SRAM inputs, where the macro clock leads the registers by 20.5 ps
+  (doc/memory_m8.rst, Results).
+* The clock stage aims the macro pins on placement estimates, which run about
+  30 ps later than the routed figures at registers and macros alike; the
+  routed figure of the clock report is the one recorded.
+* Two of the 13 own mutants of the 1.6 lines are caught only by the SRAM gate
+  test's scan shift phase, not by the locked bench, and one is equivalent
+  (m8/pfu_m8_mutants.txt). Sign-off's draw leaves the two survivors of 1.5:
+  the ``cfg_adopted`` reset term and the segment word gate's clock inverted.
+* Those of 1.5.
+
 Release 1.5
 -----------
 
