@@ -231,6 +231,8 @@ lp-ci: lp-src
 lp-gate-audit: lp-src
 	$(MAKE) -C $(LP_SRC) -f Makefile -f $(CURDIR)/tests/lp/audit.mk BUILD=$(LP_BUILD)/gate_audit \
 	  THREADS=$(THREADS) BENCH_PERIOD_NS=1.0 bench
+	@for log in $(LP_BUILD)/gate_audit/bench/test-*.log; do grep -q '^- gate audit: macro edges against enabled cycles' $$log || \
+	  { echo "no gate audit in $$log"; exit 1; }; done
 	grep -h '^- gate audit' $(LP_BUILD)/gate_audit/bench/test-*.log | sort | uniq -c | sort -rn | head -n 4
 
 # POWER OF EACH MEASURE

@@ -165,6 +165,8 @@ m8-saturation: m8-src
 m8-gate-audit: m8-src
 	$(MAKE) -C $(M8_SRC) -f Makefile -f $(abspath $(M8_SRC))/tests/lp/audit.mk BUILD=$(M8_BUILD)/gate_audit \
 	  THREADS=$(THREADS) BENCH_PERIOD_NS=1.0 bench
+	@for log in $(M8_BUILD)/gate_audit/bench/test-*.log; do grep -q '^- gate audit: macro edges against enabled cycles' $$log || \
+	  { echo "no gate audit in $$log"; exit 1; }; done
 	grep -h '^- gate audit' $(M8_BUILD)/gate_audit/bench/test-*.log | sort | uniq -c | sort -rn | head -n 4
 
 # The sign-off command's RTL checks of the patched copy, its placement with the constraint check
