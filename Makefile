@@ -59,7 +59,7 @@ docs:
 -include lp/lp.mk
 -include flow/hold.mk
 
-# RELEASE 1.6: THE DATA STORE ON TWO 256x256 MACROS
+# RELEASE 1.7: THE DATA STORE ON TWO 256x256 MACROS
 -include m8/m8.mk
 
 # SIGN-OFF
@@ -109,7 +109,7 @@ ci:
 # routed designs with their bad inputs, then the sign-off command on each: release 1.0, ECO 1 on
 # its database (release 1.1), the 1.1 GHz layout (release 1.2), ECO 2 on its database (release
 # 1.3), the compact derivative (release 1.4), the power recovery (release 1.5) and the data store on
-# two macros (release 1.6). `make release`
+# two macros with the reset fixes (release 1.7, which replaces 1.6 at level pfu_m8). `make release`
 # is the same run under the release bars. Both compare the figures with runs/signoff.csv, which a
 # run of its own writes: make signoff SIGNOFF_FLAGS=--record.
 #
@@ -117,7 +117,7 @@ ci:
 # count that every release was laid out with, so that their databases repeat exactly, and their
 # DEFs are compared with the released ones. Then five lanes run side by side, each at
 # LANE_THREADS, so that lanes times threads stays within the machine's cores: 1.0 and ECO 1; 1.2
-# and ECO 2; the compact derivative; release 1.5; release 1.6. Inside a
+# and ECO 2; the compact derivative; release 1.5; release 1.7. Inside a
 # lane every step runs alone (-j1), a mutant run builds at most LANE_JOBS benches at once (each
 # build is one compiler process for most of its time), and each lane's output is printed when it
 # ends. The mutant runs of the changed lines of releases 1.1 to 1.3 are not repeated here,
@@ -211,6 +211,7 @@ lane-m8:
 	$(LANE_MAKE) m8-pin-wires
 	$(LANE_MAKE) m8-pin-wires-bad
 	$(LANE_MAKE) m8-saturation
+	$(LANE_MAKE) m8-counter-reads-bad
 	$(LANE_MAKE) m8-bench
 	$(LANE_MAKE) m8-gate-audit
 	$(LANE_MAKE) m8-mutants

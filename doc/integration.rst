@@ -115,8 +115,9 @@ registers and the block's.
      - at most 1,000 ps to the core reset synchronizer, no hold check
      -
    * - ``hresetn``
-     -
-     - at most 1,400 ps to the AHB registers, no hold check
+     - ``hclk``
+     - 1,100 ps, with its hold checked as for ``ahb_`` (release 1.7; releases
+       1.0 to 1.6 bound it to 1,400 ps with no hold check)
      -
 
 

@@ -1,12 +1,14 @@
-# RELEASE 1.6: THE DATA STORE ON TWO 256x256 MACROS, pfu_m8
-# The 1.5 copy (the 1.3 RTL with lp/pfu_lp.patch at 1.0 ns) with the memory change on top: the
-# synthesis script's macro list in tools/pfu_m8.patch and everything else in m8/pfu_m8.patch.
-# The copy runs the flow's own targets with its build folder of its own.
+# RELEASE 1.7: THE DATA STORE ON TWO 256x256 MACROS, pfu_m8
+# The 1.5 copy (the 1.3 RTL with lp/pfu_lp.patch at 1.0 ns) with the memory change of release 1.6
+# on top: the synthesis script's macro list in tools/pfu_m8.patch and everything else in
+# m8/pfu_m8.patch. m8/pfu_m8_resets.patch then holds the counter snapshot's acknowledge in a core
+# reset and times hresetn as an AHB input. The copy runs the flow's own targets with its build
+# folder of its own.
 M8_DIR := $(BUILD)/m8
 M8_SRC := $(M8_DIR)/src
 M8_BUILD = $(abspath $(M8_DIR))
 M8_MAKE = $(MAKE) -C $(M8_SRC) BUILD=$(M8_BUILD) THREADS=$(THREADS)
-M8_PATCHES := $(LP_PATCHES) lp/pfu_lp.patch tools/pfu_m8.patch m8/pfu_m8.patch
+M8_PATCHES := $(LP_PATCHES) lp/pfu_lp.patch tools/pfu_m8.patch m8/pfu_m8.patch m8/pfu_m8_resets.patch
 
 .PHONY: m8-src m8-copy
 
@@ -25,7 +27,7 @@ m8-copy:
 	  else rm -rf $(M8_SRC); mv $(M8_SRC).new $(M8_SRC); fi
 	python3 eco/design_json.py $(M8_SRC)/design.json $(M8_SRC) > $(M8_DIR)/design.json
 
-# FLOW OF THE 1.6 LAYOUT
+# FLOW OF THE LAYOUT
 .PHONY: m8-synth m8-place m8 m8-frame
 
 m8-synth: m8-src
@@ -97,12 +99,12 @@ m8-mutants: m8-src lp-src
 	  { echo "the mutant run did not set the bench to 1.0 ns"; exit 1; }
 	@if cd $(M8_SRC) && python3 eco/mutants.py $(M8_BUILD)/mutants_bad --list lp/pfu_lp_mutants.txt \
 	  --base $(M8_MUTANT_BASE) --period 1.0 > $(M8_BUILD)/mutants_bad.log 2>&1; then \
-	  echo "the mutant run drew lines that release 1.6 does not change"; exit 1; fi
+	  echo "the mutant run drew lines that releases 1.6 and 1.7 do not change"; exit 1; fi
 	@test ! -d $(M8_BUILD)/mutants_bad/mutant01 || { echo "the mutant run built from a bad list"; exit 1; }
 	@echo "the 1.5 mutants were refused against the 1.5 base"
 
 # TABLES
-# The spare table of the copy must be what its generator writes from the 1.6 floorplan and
+# The spare table of the copy must be what its generator writes from the floorplan of this level and
 # bit-slice report.
 .PHONY: m8-spares-table
 m8-spares-table: m8-src
@@ -115,7 +117,7 @@ m8-spares-table: m8-src
 	  { diff $(M8_DIR)/spares_rows.csv $(M8_DIR)/spares_table_rows.csv | head; echo "the copy's spare table is not what its generator writes"; exit 1; }
 	@echo "the spare table is what its generator writes"
 
-# OWN CHECKS ON THE 1.6 DATABASE
+# OWN CHECKS ON THE ROUTED DATABASE
 # As for release 1.5: the timing ECO's report, floorplan, corridor, pins and bit-slice columns,
 # the four-state reset check, the scan shift through all twelve chains, walker ready, the spares
 # and every hand-off view at 1.0 ns, each with its bad input, and the abstract against release
@@ -161,6 +163,25 @@ m8-saturation: m8-src
 	$(M8_MAKE) bench-saturation BENCH_PERIOD_NS=1.0
 	$(M8_MAKE) bench-saturation-bad BENCH_PERIOD_NS=1.0
 
+# COUNTER READS IN A CORE RESET
+# The core reset run of the bench on the copy with the counter crossing of release 1.6, whose
+# acknowledge follows the request through the reset, must fail on a counter read that falls to 0
+# while rst_n is held low.
+M8_COUNTER_BAD_DIR := $(M8_BUILD)/bench_counter_reads_bad
+
+.PHONY: m8-counter-reads-bad
+m8-counter-reads-bad: m8-src lp-src
+	rm -rf $(M8_COUNTER_BAD_DIR)
+	mkdir -p $(M8_COUNTER_BAD_DIR)
+	cp -r $(M8_SRC) $(M8_COUNTER_BAD_DIR)/src
+	cp $(LP_BUILD)/src/rtl/pfu_cdc.sv $(M8_COUNTER_BAD_DIR)/src/rtl/pfu_cdc.sv
+	@! cmp -s $(M8_COUNTER_BAD_DIR)/src/rtl/pfu_cdc.sv $(M8_SRC)/rtl/pfu_cdc.sv || { echo "the 1.6 counter crossing equals the copy's"; exit 1; }
+	@if $(MAKE) -C $(M8_COUNTER_BAD_DIR)/src BUILD=$(M8_COUNTER_BAD_DIR) BENCH_RUNS=test=core_reset BENCH_PERIOD_NS=1.0 bench \
+	  > $(M8_COUNTER_BAD_DIR)/bench.log 2>&1; then echo "the core reset run passed the 1.6 counter crossing"; exit 1; fi
+	grep '^ERROR' $(M8_COUNTER_BAD_DIR)/bench/test-core_reset.log | head -n 4
+	@grep -q 'core_reset_counter_reads hold 40: register 0c reads 00000000 in the reset' $(M8_COUNTER_BAD_DIR)/bench/test-core_reset.log
+	@echo "the core reset run rejected the 1.6 counter crossing"
+
 # The bench with the gate audit of all eight SRAM gates and the register gates bound into it
 m8-gate-audit: m8-src
 	$(MAKE) -C $(M8_SRC) -f Makefile -f $(abspath $(M8_SRC))/tests/lp/audit.mk BUILD=$(M8_BUILD)/gate_audit \
@@ -201,7 +222,7 @@ m8-edge-congestion: m8-place
 	  { echo "no final congestion report in $(M8_DIR)/pd/edge_congestion.log"; exit 1; }
 
 # POWER BY GROUP AGAINST 1.5
-# The sign-off power tables of 1.5 and 1.6 by unit and kind, with the data macros apart.
+# The sign-off power tables of 1.5 and of this level by unit and kind, with the data macros apart.
 M8_SIGNOFF_DIR ?= $(BUILD)/signoff/pfu_m8
 
 .PHONY: m8-power-table

@@ -140,7 +140,7 @@ reason = "scan_mode holds the reset synchronizer's output released during shift,
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "the fabric reset is released on a fabric clock edge by the reset controller and is a synchronous reset of the AHB registers, bounded like an AHB input"
+reason = "the fabric reset is released on a fabric clock edge by the reset controller and is a synchronous reset of the fabric flops, timed for setup and hold as an AHB input on hclk"
 
 # FILES
 [files]
@@ -158,4 +158,4 @@ gds = "build/m8/pd/8_final.gds"
 [frozen]
 start = "build/m8/frame_1_0.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.6 is a new layout at 1.0 GHz with the data store on two 256x256 macros, for the same place in the GPU floorplan as releases 1.0 and 1.1"
+reason = "release 1.7 is a new layout at 1.0 GHz with the data store on two 256x256 macros, for the same place in the GPU floorplan as releases 1.0 and 1.1"
