@@ -2,13 +2,14 @@
 # The 1.5 copy (the 1.3 RTL with lp/pfu_lp.patch at 1.0 ns) with the memory change of release 1.6
 # on top: the synthesis script's macro list in tools/pfu_m8.patch and everything else in
 # m8/pfu_m8.patch. m8/pfu_m8_resets.patch then holds the counter snapshot's acknowledge in a core
-# reset and times hresetn as an AHB input. The copy runs the flow's own targets with its build
-# folder of its own.
+# reset and times hresetn as an AHB input, and m8/pfu_m8_docs.patch states the interface's figures
+# and rules of this release that the earlier documents left vague. The copy runs the flow's own
+# targets with its build folder of its own.
 M8_DIR := $(BUILD)/m8
 M8_SRC := $(M8_DIR)/src
 M8_BUILD = $(abspath $(M8_DIR))
 M8_MAKE = $(MAKE) -C $(M8_SRC) BUILD=$(M8_BUILD) THREADS=$(THREADS)
-M8_PATCHES := $(LP_PATCHES) lp/pfu_lp.patch tools/pfu_m8.patch m8/pfu_m8.patch m8/pfu_m8_resets.patch
+M8_PATCHES := $(LP_PATCHES) lp/pfu_lp.patch tools/pfu_m8.patch m8/pfu_m8.patch m8/pfu_m8_resets.patch m8/pfu_m8_docs.patch
 
 .PHONY: m8-src m8-copy
 
