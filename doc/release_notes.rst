@@ -1,6 +1,86 @@
 Inishbofin-PFU release notes
 ============================
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with two faults mended, at the same level
+``pfu_m8`` and as the same drop-in for release 1.1. It is a new layout, not an
+ECO, and it replaces 1.6 in the build: commit 31d8c1a rebuilds 1.6. Run
+27_layout_1_7 laid it out and signed the level off with ``--record``.
+
+What changed from 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+* Counter reads during a core reset. The counter snapshot's acknowledge now
+  holds its value while ``rst_core_n`` is low (``m8/pfu_m8_resets.patch``).
+  In 1.6 it followed the request through the reset, so the free-running
+  handshake took snapshots of the cleared counters and, about 11 ``hclk``
+  cycles after ``rst_n`` fell, HIT_COUNT, MISS_COUNT, ERROR_COUNT and
+  STATUS.RERR read 0 until the release. They now keep the last snapshot for
+  as long as ``rst_n`` is low, as doc/interface.rst states, and show the
+  restarted counts once the core sends snapshots again after the release. The
+  rows of the Error count clear table hold as before.
+* ``hresetn`` is timed as an AHB input: ``-max 1100`` and ``-min 0`` on
+  ``hclk`` in both modes, in place of a 1,400 ps bound with its hold check
+  cut. Its 171 endpoints now have a hold check at every corner, and the
+  hand-off SDCs carry the new delays. The layout met that hold with no buffer
+  added.
+* doc/interface.rst and doc/spec.rst give bounds in place of approximate
+  figures for the counter lag, the first snapshot after a fabric reset,
+  PENDING after ``rst_n`` falls, the settle delay and the resend, and correct
+  two rules that the design never followed: which tiles keep the old values
+  at a pass change, and the adoptions after a fabric reset during a pass
+  change (``m8/pfu_m8_docs.patch``).
+
+Ports, pins, port budgets, throughput, hit latency (7 cycles from the tag
+read), scan chains and software rules are otherwise those of 1.6.
+
+Delivered
+~~~~~~~~~
+
+``make m8-checks`` writes the views from the 1.7 database into
+build/m8/handoff at 1.0 ns and checks each one, the abstract against 1.1's.
+Figures are those of run 27_layout_1_7 (sign-off, estimates where SRAM views
+or power are involved):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - power at the workload
+     - 40.41 mW (1.6: 40.43 mW; goal at most 45.0)
+   * - standard cells
+     - 15.63 mW (1.6: 15.66 mW; goal at most 17.0)
+   * - setup at SS, TT, FF
+     - +36.8, +181.0, +234.0 ps
+   * - hold at FF, SS
+     - +14.3, +36.5 ps
+   * - ``hresetn`` at FF and SS (flow timing of the routed design)
+     - hold +35.7 ps at FF, setup +916.9 ps at SS
+   * - static drop
+     - 1.00 % (VSS), 0.99 % (VDD)
+   * - cells synthesized
+     - 30,004
+   * - die, abstract
+     - 29,218 um^2 as 1.1
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Releases 1.0 to 1.6 keep both faults: their counter reads fall to 0 during
+  a held core reset, and their constraints cut the hold check of ``hresetn``.
+  Their builds are unchanged, so that each still rebuilds as released.
+* The interface corrections of ``m8/pfu_m8_docs.patch`` hold for the earlier
+  releases too, whose documents still carry the old wording.
+* Those of 1.6 that concern the design: the saving of the data SRAMs rests on
+  the fakeram views, the 3.0 mW per 256x256 macro of the drop analysis is for
+  the top to confirm, and sign-off's draw leaves the two survivors of 1.5
+  (the ``cfg_adopted`` reset term and the segment word gate's clock
+  inverted).
+
 Release 1.6
 -----------
 

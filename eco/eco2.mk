@@ -145,10 +145,11 @@ eco2-xcheck-bad: eco2
 # START DATABASE
 # ECO 2 changes the masks of release 1.2, so the rebuilt 1.2 DEF must be byte-identical to the
 # one of the 1.2 release run, and so must 1.0's; the ECO 2 and compact DEFs must equal those of
-# the 1.4 release run. runs/release_defs.sha256 holds their hashes (paths from the build folder).
+# the 1.4 release run, and the 1.5 and 1.7 DEFs those of their layout runs.
+# runs/release_defs.sha256 holds their hashes (paths from the build folder).
 # A copy with one byte changed must fail the comparison.
 .PHONY: release-defs
-release-defs: speed eco2 compact lp $(PD_DIR)/8_final.odb
+release-defs: speed eco2 compact lp m8 $(PD_DIR)/8_final.odb
 	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release_defs.sha256
 	@mkdir -p $(ECO2_DIR)/defs_bad/1g1/pd $(ECO2_DIR)/defs_bad/pd
 	cp $(PD_DIR)/8_final.def $(ECO2_DIR)/defs_bad/pd/8_final.def

@@ -138,17 +138,17 @@ pfu_m8,bench_short_tile_1_setups_per_kcycle,37
 pfu_m8,bench_short_tile_2_setups_per_kcycle,75
 pfu_m8,bench_short_tile_4_setups_per_kcycle,148
 pfu_m8,bench_short_tile_8_setups_per_kcycle,293
-pfu_m8,cell_area_um2,6094.19
-pfu_m8,cell_power_mw,15.6574
+pfu_m8,cell_area_um2,6082.92
+pfu_m8,cell_power_mw,15.6306
 pfu_m8,core_area_um2,28464.4
 pfu_m8,die_area_um2,29218.1
-pfu_m8,excepted_endpoints,1226
-pfu_m8,exceptions,54
-pfu_m8,hold_slack_ns,0.014196
-pfu_m8,max_delays_ns,4.9
+pfu_m8,excepted_endpoints,542
+pfu_m8,exceptions,50
+pfu_m8,hold_slack_ns,0.014274
+pfu_m8,max_delays_ns,3.5
 pfu_m8,period_ns,1
-pfu_m8,power_mw,40.4293
-pfu_m8,setup_slack_ns,0.055589
-pfu_m8,synth_cells,29976
+pfu_m8,power_mw,40.4065
+pfu_m8,setup_slack_ns,0.036848
+pfu_m8,synth_cells,30004
 pfu_m8,timed_endpoints,40052
-pfu_m8,wire_length_um,377719
+pfu_m8,wire_length_um,380628

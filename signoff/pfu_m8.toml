@@ -22,6 +22,13 @@ name = ["scan_in*", "scan_out*"]
 input_pct = [0, 20]
 output_pct = [0, 20]
 
+# FABRIC RESET
+# hresetn is released on an hclk edge and read without a synchronizer, so it takes the AHB input
+# budget in both modes.
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.10]
+
 # PORT BUDGETS IN SCAN SHIFT
 [[timing.port]]
 name = "m_axi_*"
