@@ -859,3 +859,30 @@ build/m8/handoff at 1.0 ns, each corner written in a session of its own. The
 registers, and 248.5 ps to the macro clock pins (``make clock-report`` on the
 routed parasitics, run 25_layout_m8). The top balances its tree to the
 latency in the views, as for 1.1.
+
+
+Release 1.7: counter reads in a core reset, and the hold of ``hresetn``
+-----------------------------------------------------------------------
+
+Release 1.7 (``pfu_m8``) is release 1.6 laid out again with two faults
+mended, and drops into the same place: outline, keep-out, corridor, ports,
+pins, pin order and abstract are those of 1.6 (sign-off frozen check, own
+abstract check with 0 differences against 1.1's), and so are its memories,
+test collars, power intent and supply hook-up.
+
+* Counter reads. HIT_COUNT, MISS_COUNT, ERROR_COUNT and STATUS.RERR keep the
+  last snapshot for as long as ``rst_n`` is low. In 1.6 they fell to 0 about
+  11 ``hclk`` cycles into a core reset. Software that reads the counters
+  around a core reset of one raster pipe sees the counts from before it until
+  the core sends snapshots again after the release.
+* ``hresetn``. The hand-off SDCs of both modes time it as an AHB input, 0 to
+  1,100 ps on ``hclk`` (the port table above), and the block meets its hold
+  at FF (+35.7 ps in the flow's timing of run 27_layout_1_7). The top times
+  the path from its reset controller's ``hclk`` register to this pin for
+  setup and hold, as it does the AHB signals, in place of the setup-only
+  bound of 1.6.
+
+At the workload run the block draws 40.41 mW and its standard cells 15.63
+mW (run 27_layout_1_7, estimate), and its static drop is 1.00 % on VSS and
+0.99 % on VDD, so the top still has 2.00 % per rail. The timing views come
+from ``make m8-checks`` into build/m8/handoff at 1.0 ns, as for 1.6.

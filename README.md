@@ -24,7 +24,9 @@ clock gates on the ten SRAMs and on the register banks that load in few
 cycles, as a drop-in for the outline, pins and abstract of 1.1. Release 1.6
 (level `pfu_m8`, doc/memory_m8.rst) is the function of 1.5 with its data
 store on two 256x256 SRAM macros in place of four 256x128, so the block holds
-eight macros, again as a drop-in for 1.1.
+eight macros, again as a drop-in for 1.1. Release 1.7, at the same level
+in the build, is 1.6 with counter reads that keep their values through a core
+reset and with `hresetn` timed for hold as an AHB input (m8/pfu_m8_resets.patch).
 
 ![Routed layout](runs/layout.png)
 
@@ -50,9 +52,9 @@ south edge with the fill SRAMs in a column between them and the tag SRAMs
 above, and the bit-slice columns over the east pair. Its routed congestion is
 in runs/congestion_compact.png.
 
-![Routed layout of release 1.6](runs/layout_m8.png)
+![Routed layout of release 1.7](runs/layout_m8.png)
 
-The routed block of release 1.6 in the 1.1 outline: the two 256x256 data
+The routed block of release 1.7 in the 1.1 outline, the floorplan of 1.6: the two 256x256 data
 SRAMs on the south edge, each facing east into its channel, with a fill SRAM
 facing each channel from the other side. runs/pin_edge_m8.png shows the
 routed pin edge of `u_data1`.
@@ -73,32 +75,43 @@ runs/signoff.csv. Figures of release 1.4 are those of run 21_release_1_4
 the record of run 19_layout_compact. Figures of release 1.5 are those of run
 23_layout_lp (commit 705ce96), equal to release run 24_release_1_5 (commit
 9469754). Figures of release 1.6 are those of run 25_layout_m8 (commit
-2a4db8b), equal to release run 26_release_1_6 (commit 31d8c1a). The hit latency of releases 1.0 to 1.4 is that of run 20_hit_latency. SRAM timing, power and drop rest on the typical-only
+2a4db8b), equal to release run 26_release_1_6 (commit 31d8c1a). Figures of
+release 1.7 are those of run 27_layout_1_7 (the layout of commit 94fc8e2) on the build. The hit latency of releases 1.0 to 1.4 is that of run 20_hit_latency. SRAM timing, power and drop rest on the typical-only
 SRAM views and are estimates.
 
-| target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) | 1.4 compact at 1.0 GHz | 1.5 power recovery at 1.0 GHz | 1.6 data store on two macros at 1.0 GHz |
+| target (specification) | 1.1 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 (ECO 2 on 1.2) | 1.4 compact at 1.0 GHz | 1.5 power recovery at 1.0 GHz | 1.7: 1.6 with the reset fixes, at 1.0 GHz |
 |---|---|---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF | setup +23.9 ps at SS (the new path), +127.8 at TT, +171.2 at FF | 1,000 ps: setup +28.3 ps at SS, +172.4 at TT, +225.9 at FF | 1,000 ps: setup +31.9 ps at SS, +179.3 at TT, +235.2 at FF (run 23_layout_lp) | 1,000 ps: setup +55.6 ps at SS, +184.3 at TT, +237.3 at FF (run 25_layout_m8) |
-| hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +8.7 ps at FF, +16.6 ps at SS | +10.0 ps at FF, +28.5 ps at SS | +14.2 ps at FF, +37.8 ps at SS |
-| fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check | the same | the same | the same | the same | the same |
-| scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes | 757 in chain 0 with the lockup latch, 755 to 757 in the others; shift slack +782 ps; shift simulation passes | chains of 1.2, unchanged; shift simulation of the ECO netlist passes | 755 to 757 flops a chain, the lockup latch in chain 0; shift slack +781 ps; shift simulation of the routed netlist passes | 757 flops a chain (755 in chain 11), the lockup latch in chain 0; shift slack +782 ps; every gate open in shift; shift simulation of the routed netlist passes | 757 flops a chain (755 in chain 11), the lockup latch in chain 0, flops of one clock gate together; shift slack +769 ps; every gate open in shift; shift simulation of the routed netlist passes |
-| port budgets (AXI 550/500, tile command 400, rasterizer 400/350, AHB 1,100 ps) | sdc and constrained checks pass | the same budgets in ps; sdc and constrained checks pass | as 1.2; sdc and constrained checks pass | as 1.0 in ps; sdc and constrained checks pass | as 1.0 in ps; sdc and constrained checks pass | as 1.0 in ps; sdc and constrained checks pass |
+| core clock at SS 0.63 V 100 C, 5 % OCV, 30 ps setup uncertainty | 1,000 ps: setup +22.7 ps at SS, +149.6 at TT, +213.4 at FF | 909 ps: setup +42.4 ps at SS, +128.9 at TT, +171.2 at FF | setup +23.9 ps at SS (the new path), +127.8 at TT, +171.2 at FF | 1,000 ps: setup +28.3 ps at SS, +172.4 at TT, +225.9 at FF | 1,000 ps: setup +31.9 ps at SS, +179.3 at TT, +235.2 at FF (run 23_layout_lp) | 1,000 ps: setup +36.8 ps at SS, +181.0 at TT, +234.0 at FF (run 27_layout_1_7) |
+| hold at FF and SS, 8 ps uncertainty | +10.3 ps at FF, +35.5 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +10.7 ps at FF, +29.9 ps at SS | +8.7 ps at FF, +16.6 ps at SS | +10.0 ps at FF, +28.5 ps at SS | +14.3 ps at FF, +36.5 ps at SS; `hresetn` now has a hold check (+35.7 ps at FF in the flow's timing) |
+| fabric clock 400 MHz, asynchronous | timed in both modes; crossings pass the structure check | the same | the same | the same | the same | the same; `hresetn` timed as an AHB input on `hclk` |
+| scan shift at 100 MHz, 12 chains of at most 800 flops | chain 0 of 766, the other eleven of 756; shift slack +789 ps; shift simulation of the routed netlist passes | 757 in chain 0 with the lockup latch, 755 to 757 in the others; shift slack +782 ps; shift simulation passes | chains of 1.2, unchanged; shift simulation of the ECO netlist passes | 755 to 757 flops a chain, the lockup latch in chain 0; shift slack +781 ps; shift simulation of the routed netlist passes | 757 flops a chain (755 in chain 11), the lockup latch in chain 0; shift slack +782 ps; every gate open in shift; shift simulation of the routed netlist passes | 757 flops a chain (755 in chain 11), the lockup latch in chain 0, flops of one clock gate together; shift slack +759.8 ps; every gate open in shift; shift simulation of the routed netlist passes |
+| port budgets (AXI 550/500, tile command 400, rasterizer 400/350, AHB 1,100 ps) | sdc and constrained checks pass | the same budgets in ps; sdc and constrained checks pass | as 1.2; sdc and constrained checks pass | as 1.0 in ps; sdc and constrained checks pass | as 1.0 in ps; sdc and constrained checks pass | as 1.0 in ps, `hresetn` at the AHB budget; sdc and constrained checks pass |
 | one setup per cycle on hits | 1000 setups per 1000 cycles at 200 cycles of list latency (workload run) | 1000 per 1000 at 200 cycles (182 ns) | 1000 per 1000 at 200 cycles | 1000 per 1000 at 200 cycles | 1000 per 1000 at 200 cycles | 1000 per 1000 at 200 cycles |
 | hit at the port at most 9 cycles after its lookup starts | 7 cycles from the tag read at NUM_MAD = 10 and 5, at 1.0 and 0.909 ns (latency probe, run 20_hit_latency); the bench checks the bound at the ports in every run | 7 cycles (latency probe, run 20_hit_latency) | 7 cycles (latency probe, run 20_hit_latency); the bench's figure of 8 counts from the list block's last beat and is one cycle high | 7 cycles (latency probe, run 20_hit_latency, and the bench's figure) | 7 cycles (the bench's figure; latency probe on the copy) | 7 cycles (the bench's figure; latency probe on the copy) |
-| SLVT at most 25 % of cells | 3.6 % (own floorplan check) | 5.20 % | 5.20 % | 3.41 % | 5.11 % | 5.69 % |
+| SLVT at most 25 % of cells | 3.6 % (own floorplan check) | 5.20 % | 5.20 % | 3.41 % | 5.11 % | 4.18 % |
 | ECO 1 on the routed 1.0 database: no 1.0 cell moved, at most 900 cells added and 2,800 nets rerouted | 0 moved, 703 added, 271 removed, 0 resized, 2,051 nets rerouted | not an ECO: a new layout | ECO 2 on the routed 1.2 database (issue of release 1.3): 0 added, removed, resized and moved; 22 nets rerouted, at most 400 | not an ECO: a new layout | not an ECO: a new layout | not an ECO: a new layout |
 | drop-in for release 1.0 (issue of release 1.2) | ports, pins, pin order, outline and placement as 1.0 but the listed cells | ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.0's (own check, 0 differences) | base layers, clock tree, ports, pins, pin order and outline as 1.2; grid layers M8, M9, V7, V8 unchanged (sign-off frozen check); masks V1 to V4 and M2 to M5 differ (own mask list) | not a drop-in: an outline and pin table of its own, every pin FIXED and in place (own floorplan check, 1,039 of 1,039) | drop-in for 1.1 (issue of release 1.5): ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.1's (own check, 0 differences) | drop-in for 1.1 (issue of release 1.6): ports, pins, pin order and outline as 1.0 (sign-off frozen check); abstract equal to 1.1's (own check, 0 differences) |
-| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing | the same die; 55.79 % after routing, spares included | the same die and cells; 55.79 % | a target of its own (issue of release 1.4): 70 % and 1.25 to 1, die at most 22,100 um2; die 164.214 x 131.760 um, 21,636.8 um2 (goal passes); 73.06 % of the core after routing | the same die; 55.53 % after routing | the same die; 54.79 % after routing |
-| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) | 41,147 placed (33,578 synthesized), 416 spares and 52 tie cells among them | 41,147 placed, 406 spares left | 42,012 placed (32,989 synthesized), 416 spares and 52 tie cells among them | 41,480 placed (30,588 synthesized), 416 spares and 52 tie cells among them | 39,211 placed (29,976 synthesized), 416 spares and 52 tie cells among them |
+| outline frozen at 53 % utilization and 1.6 to 1 (die 29,100 to 29,300 um2) | die 215.568 x 135.540 um, 29,218 um2; 55.7 % of the core less keep-out and corridor after routing | the same die; 55.79 % after routing, spares included | the same die and cells; 55.79 % | a target of its own (issue of release 1.4): 70 % and 1.25 to 1, die at most 22,100 um2; die 164.214 x 131.760 um, 21,636.8 um2 (goal passes); 73.06 % of the core after routing | the same die; 55.53 % after routing | the same die; 54.75 % after routing |
+| about 40,000 placed cells at NUM_MAD = 10 (at most 80,000) | 40,886 placed (33,247 synthesized) | 41,147 placed (33,578 synthesized), 416 spares and 52 tie cells among them | 41,147 placed, 406 spares left | 42,012 placed (32,989 synthesized), 416 spares and 52 tie cells among them | 41,480 placed (30,588 synthesized), 416 spares and 52 tie cells among them | 39,269 placed (30,004 synthesized), 416 spares and 52 tie cells among them |
 | signals on M1 to M7, grid on M8 and M9 | routing check passes; own layer check passes | the same | the same | the same | the same | the same |
-| static IR drop at most 3 % per rail | 1.23 % of the block, fed over its M9 pins; the top has 1.77 % | 1.68 %; the top has 1.32 % | 1.68 % | 1.71 % | 1.15 %; the top has 1.85 % | 1.01 %; the top has 1.99 % (3.0 mW a 256x256 macro, stated by the limits) |
+| static IR drop at most 3 % per rail | 1.23 % of the block, fed over its M9 pins; the top has 1.77 % | 1.68 %; the top has 1.32 % | 1.68 % | 1.71 % | 1.15 %; the top has 1.85 % | 1.00 %; the top has 2.00 % (3.0 mW a 256x256 macro, stated by the limits) |
 | keep-out and sensor corridor closed to cells and M1 to M4, open in the abstract | no instance, row or M1 to M4 shape inside, after routing; abstract check passes (own checks) | the same | the same | none in this outline (issue of release 1.4); no blockage or M1 to M4 obstruction of the block (own check); abstract without opening | as 1.0: no instance, row or M1 to M4 shape inside; abstract check passes | as 1.0: no instance, row or M1 to M4 shape inside; abstract check passes |
 | bit-slice registers traced from the data SRAMs to the port, fixed in their columns | 4,289 traced, 0 off their columns after routing (own check) | 4,289 traced from the 1.2 netlist, 0 off after routing | 0 off after the ECO | 4,289 traced, 0 off after routing | 4,289 traced, 0 off after routing | 4,289 traced from the two data SRAMs, 0 off after routing |
 | DRC and LVS | 0 judged DRC markers, 0 router violations; LVS passes | the same | the same | the same | the same | the same |
 | hand-off views, each with a check | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode, pin order; all checks pass and fail on their bad inputs | the same views at 909 ps; all checks pass and fail on their bad inputs | the same views at 909 ps from the ECO database; all checks pass and fail on their bad inputs | the same views at 1.0 ns, the abstract against the compact pin table; all checks pass and fail on their bad inputs | the same views at 1.0 ns, the abstract against 1.1's; all checks pass and fail on their bad inputs | the same views at 1.0 ns, the abstract against 1.1's; all checks pass and fail on their bad inputs |
-| power at the workload | 60.4 mW, of which 38.9 mW is the SRAMs' stated power | 67.5 mW | 67.5 mW | 61.95 mW | 45.23 mW, goal at most 52.0; standard cells 16.15 mW, goal at most 21.0 (estimates; the SRAM saving rests on the fakeram views) | 40.43 mW, goal at most 45.0; standard cells 15.66 mW, goal at most 17.0 (estimates; the SRAM saving rests on the fakeram views) |
+| power at the workload | 60.4 mW, of which 38.9 mW is the SRAMs' stated power | 67.5 mW | 67.5 mW | 61.95 mW | 45.23 mW, goal at most 52.0; standard cells 16.15 mW, goal at most 21.0 (estimates; the SRAM saving rests on the fakeram views) | 40.41 mW, goal at most 45.0; standard cells 15.63 mW, goal at most 17.0 (estimates; the SRAM saving rests on the fakeram views) |
 
 ## Status
+
+Release 1.7 (level `pfu_m8`, doc/release_notes.rst) is the 1.6 layout flow
+run again on the RTL with the counter snapshot's acknowledge held in a core
+reset and on constraints that time `hresetn` as an AHB input. Run
+27_layout_1_7 signed the level off on the build: the `--record` run passed
+every check but `sdc`, which wanted a budget for `hresetn` in the
+configuration, and passed once it was given (runs/signoff_1_7.txt). It draws
+40.41 mW at the workload and 15.63 mW in the standard cells. The release run
+of 1.7 with all seven levels is run 28_release_1_7. Release 1.6 is rebuilt
+from its commit, 31d8c1a.
 
 Release 1.6 (level `pfu_m8`, doc/release_notes.rst), commit 31d8c1a, signed
 off: run 26_release_1_6, `make release` from a clean clone beside the locked
@@ -193,6 +206,9 @@ Open points, none of which the sign-off command judges:
   rests on the fakeram views' full clock charge on every edge; the total goal
   is met only through it. The standard cells alone saved 7.45 mW
   (doc/power_lp.rst, Results).
+- Releases 1.0 to 1.6 keep the two faults that 1.7 mends: their counter
+  reads fall to 0 during a held core reset, and their constraints cut the hold
+  check of `hresetn`. Their builds stand as released.
 - Release 1.6's saving in the data SRAMs rests on the fakeram views, which
   give the 256x256 macro the energy per clock edge of the 256x128; the limits'
   3.0 mW per 256x256 macro in the drop analysis is an assumption that the top
@@ -223,15 +239,15 @@ them runs each step and gives their versions.
 | `make lp-baseline` | the 1.3 copy at 1.0 ns in the 1.1 outline (build/lp_base), sign-off's power on it and its table by unit and kind (`lp/power_table.py`) |
 | `make activity-report` | the activity of the workload run: SRAM chip enables, clock gate enables, flops behind a gate and register banks that load without need (`ACTIVITY_SRC`, `ACTIVITY_NETLIST`, `ACTIVITY_BANKS` choose the copy; `make lp-activity` for 1.5); `make activity-report-bad` shows it failing |
 | `make lp-mutants`, `make lp-power-measures` | mutants of the 1.5 lines with the gate audit (lp/pfu_lp_mutants.txt); the power of each measure's cells in the baseline and 1.5 sign-off runs |
-| `make m8`, `make m8-checks` | release 1.6: the patched copy in build/m8/src laid out to GDS in build/m8 (with `make m8-frame`, release 1.0's DEF less its 256x128 macros, for the frozen check), then its own checks, hand-off views at 1.0 ns in build/m8/handoff with the abstract against 1.1's, the SRAM gate test of all eight gates with its scan shift phase and bad wrappers, and the clock tree report; `make m8-bench` (`NUM_MAD` 10 and 5), `make m8-saturation` and `make m8-gate-audit` run its bench |
-| `make m8-mutants`, `make m8-pin-wires` | mutants of the 1.6 lines with the gate audit (m8/pfu_m8_mutants.txt); distance, routed length and delay at SS from every read data pin of the data SRAMs to its register (`make m8-pin-wires-bad` shows it refusing 1.5's database) |
+| `make m8`, `make m8-checks` | release 1.7: the patched copy in build/m8/src laid out to GDS in build/m8 (with `make m8-frame`, release 1.0's DEF less its 256x128 macros, for the frozen check), then its own checks, hand-off views at 1.0 ns in build/m8/handoff with the abstract against 1.1's, the SRAM gate test of all eight gates with its scan shift phase and bad wrappers, and the clock tree report; `make m8-bench` (`NUM_MAD` 10 and 5), `make m8-saturation` and `make m8-gate-audit` run its bench |
+| `make m8-mutants`, `make m8-pin-wires`, `make m8-counter-reads-bad` | mutants of the 1.6 and 1.7 lines with the gate audit (m8/pfu_m8_mutants.txt); distance, routed length and delay at SS from every read data pin of the data SRAMs to its register (`make m8-pin-wires-bad` shows it refusing 1.5's database); the core reset run on the 1.6 counter crossing, which must fail on a counter read of 0 in the reset |
 | `make m8-place`, `make m8-edge-congestion`, `make m8-picture`, `make m8-power-table` | the placed 1.6 copy, the congestion map in front of both data SRAM pin edges, the picture of `u_data1`'s routed pin edge, and the power by unit and kind of 1.5 and 1.6 side by side |
 | `make hold-report` | every hold buffer of a routed database (`HOLD_REPORT_DB`, `HOLD_REPORT_CTS_DB`, `HOLD_REPORT_SPEF`, `HOLD_REPORT_SDC`) followed to its launch and capture and counted by clock gate group, pin and stage; `make hold-power` adds their power from a sign-off power table; `make hold-report-bad` and `make hold-power-bad` show them failing |
 | `make route-overflow` | the overflow of a routed database's saved global routes, which the route stage also reads and stops on unless it is 0; `make route-overflow-bad` shows it failing on a closed band of M6 and on a database without global routes |
 | `make plru-test` | the tag lookup alone against a reference whose PLRU bits clear at reset; `make plru-test-bad` shows it failing on the lost-reset mutant |
 | `make clock-report` | tree cells, levels and insertion delay at the registers and macros, one corner a run (`CLOCK_REPORT_DB`, `CLOCK_REPORT_SPEF`) |
 | `make hit-latency` | the hit latency from the tag read in the bench of every release, at `NUM_MAD` = 10 and 5 and at 1.0 and 0.909 ns, outside CI and sign-off (about 30 minutes); `make hit-latency-bad` shows it failing |
-| `make signoff` | every level from a clean checkout to GDS: the layouts and both ECO stages one after another at `LAYOUT_THREADS` (8, as released), the comparison of the 1.0, 1.2, ECO 2, 1.4 and 1.5 DEFs with runs/release_defs.sha256, then five lanes side by side (`LANES`), each at `LANE_THREADS` (the cores divided by the lanes): release 1.0 with its hand-off views, own checks and the sign-off command on `pfu`, then ECO 1 with its checks, bench and `pfu_eco1`; release 1.2 with the same and `pfu_1g1`, then ECO 2 with its checks, saturation run, bench and `pfu_1g1_eco2`; release 1.4 with its checks, saturation run, bench and `pfu_compact`; release 1.5 with its checks, saturation run, bench, mutant run and `pfu_lp`; release 1.6 with its checks, read data wires, saturation run, bench, gate audit, mutant run and `pfu_m8`. `make older-mutants` runs the mutants of the 1.1 to 1.3 lines |
+| `make signoff` | every level from a clean checkout to GDS: the layouts and both ECO stages one after another at `LAYOUT_THREADS` (8, as released), the comparison of the 1.0, 1.2, ECO 2, 1.4, 1.5 and 1.7 DEFs with runs/release_defs.sha256, then five lanes side by side (`LANES`), each at `LANE_THREADS` (the cores divided by the lanes): release 1.0 with its hand-off views, own checks and the sign-off command on `pfu`, then ECO 1 with its checks, bench and `pfu_eco1`; release 1.2 with the same and `pfu_1g1`, then ECO 2 with its checks, saturation run, bench and `pfu_1g1_eco2`; release 1.4 with its checks, saturation run, bench and `pfu_compact`; release 1.5 with its checks, saturation run, bench, mutant run and `pfu_lp`; release 1.6 with its checks, read data wires, saturation run, bench, gate audit, mutant run and `pfu_m8`. `make older-mutants` runs the mutants of the 1.1 to 1.3 lines |
 | `make signoff SIGNOFF_FLAGS=--record` | the same in one lane, writing the sign-off figures to runs/signoff.csv, which later runs compare against |
 | `make release` | the same under the sign-off command's release bars, where nothing may be open; run it from a clean clone beside the locked limits, so that the lock is compared (`MUTANT_JOBS` sets the mutant run's parallel builds) |
 
@@ -248,9 +264,11 @@ there. From a clean checkout they build everything.
 
 ## Documents
 
-- doc/spec.rst: the specification, with the pipeline, memories, clocking,
+- doc/spec.rst: the specification of release 1.0, with the pipeline, memories, clocking,
   resets, floorplan, sizes and margins and the verification plan
-- doc/interface.rst: ports, registers and what happens where requests meet
+- doc/interface.rst: ports, registers and what happens where requests meet,
+  as in release 1.0. Each release's patches carry its changes to these two,
+  so `make m8-src` writes those of release 1.7 to build/m8/src/doc
 - doc/design_review.rst: the reviews of the plan, of ECO 1, of the 1.2 and
   1.3 plans, of the compact plan and of the 1.5 and 1.6 plans, and the cases
   that cover them
@@ -266,7 +284,7 @@ there. From a clean checkout they build everything.
 - doc/integration.rst: notes for the GPU top and the hand-off views
 - doc/memory_m8.rst: the plan of release 1.6, its memories, floorplan,
   channels, bit-slice columns, power, drop, DFT and clock tree, and results
-- doc/release_notes.rst: releases 1.6 to 1.0, what they deliver and their
+- doc/release_notes.rst: releases 1.7 to 1.0, what they deliver and their
   known limitations
 - runs/: the table of runs (runs/runs.csv), a record of each run that decided
   something, excerpts of the sign-off reports and the layout picture
