@@ -7,7 +7,10 @@ Release 1.7
 Release 1.7 is release 1.6 with two faults mended, at the same level
 ``pfu_m8`` and as the same drop-in for release 1.1. It is a new layout, not an
 ECO, and it replaces 1.6 in the build: commit 31d8c1a rebuilds 1.6. Run
-27_layout_1_7 laid it out and signed the level off with ``--record``.
+27_layout_1_7 laid it out and wrote its figures with ``--record``. The release
+is commit 131052d and its release run 28_release_1_7
+(runs/28_release_1_7.rst), which rebuilt releases 1.0 to 1.5 as well and
+signed off all seven levels.
 
 What changed from 1.6
 ~~~~~~~~~~~~~~~~~~~~~
@@ -42,7 +45,7 @@ Delivered
 ``make m8-checks`` writes the views from the 1.7 database into
 build/m8/handoff at 1.0 ns and checks each one, the abstract against 1.1's.
 Figures are those of run 27_layout_1_7 (sign-off, estimates where SRAM views
-or power are involved):
+or power are involved), which the release run repeated:
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +65,10 @@ or power are involved):
      - hold +35.7 ps at FF, setup +916.9 ps at SS
    * - static drop
      - 1.00 % (VSS), 0.99 % (VDD)
-   * - cells synthesized
-     - 30,004
+   * - cells synthesized, placed; SLVT share
+     - 30,004, 39,269; 4.18 %
+   * - hold buffers
+     - 1,360 (1.6: 1,267)
    * - die, abstract
      - 29,218 um^2 as 1.1
 

@@ -102,5 +102,7 @@ The worst setup path at SS runs in the rebase
 The netlist changed by a few cells, and the placement with it. The two survivors of
 sign-off's mutant draw are those of 1.5 and 1.6.
 
-Not run here: the own mutants of the new lines (``make m8-mutants``) and the
-release run, which come in run 28_release_1_7.
+``make m8-mutants`` ran on the same build afterwards: of the 16 mutants of
+the 1.6 and 1.7 lines, 13 were caught, the three of the counter acknowledge
+by the core reset and AHB runs, and three survived as listed in 1.6. The
+release run is run 28_release_1_7.

@@ -26,3 +26,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cor
 25_layout_m8,2026-12-24,2a4db8b,layout of pfu_m8 and its sign-off (SIGNOFF PASS with --record),+55.6,0,+14.2 (FF),0,0,28464,39211,40.43 mW (goal 45.0); standard cells 15.66 mW (goal 17.0); 8 SRAMs; 1267 hold buffers; drop 1.01%; abstract equal to 1.1's; not a release run
 26_release_1_6,2026-12-24,31d8c1a,make release from a clean clone: SIGNOFF PASS under --release for pfu pfu_eco1 pfu_1g1 pfu_1g1_eco2 pfu_compact pfu_lp and pfu_m8,+55.6 (m8),0,+14.2 (FF m8),0,0,28464 (m8),39211 (m8),release 1.6; nproc 15; layouts one at a time at 8 threads then five lanes of 3 threads; 145 min; lock and record pass; 1.0 1.2 ECO 2 1.4 and 1.5 DEFs byte-identical; 1.6 DEF equal to run 25; 40.43 mW
 27_layout_1_7,2026-12-25,94fc8e2,layout of pfu_m8 with the reset fixes and its sign-off (--record: every check but sdc passed; sdc passed alone after the hresetn budget was added at 131052d),+36.8,0,+14.3 (FF),0,0,28464,39269,release 1.7 on the build; 40.41 mW (goal 45.0); standard cells 15.63 mW (goal 17.0); hresetn hold +35.7 ps at FF (flow timing); 1360 hold buffers; drop 1.00%; abstract equal to 1.1's; not a release run
+28_release_1_7,2026-12-25,131052d,make release from a clean clone: SIGNOFF PASS under --release for pfu pfu_eco1 pfu_1g1 pfu_1g1_eco2 pfu_compact pfu_lp and pfu_m8 (release 1.7),+36.8 (m8),0,+14.3 (FF m8),0,0,28464 (m8),39269 (m8),release 1.7; nproc 15; layouts one at a time at 8 threads then five lanes of 3 threads; 130 min; lock and record pass; 1.0 1.2 ECO 2 1.4 1.5 and 1.7 DEFs byte-identical; 40.41 mW

@@ -103,15 +103,23 @@ SRAM views and are estimates.
 
 ## Status
 
-Release 1.7 (level `pfu_m8`, doc/release_notes.rst) is the 1.6 layout flow
-run again on the RTL with the counter snapshot's acknowledge held in a core
-reset and on constraints that time `hresetn` as an AHB input. Run
-27_layout_1_7 signed the level off on the build: the `--record` run passed
-every check but `sdc`, which wanted a budget for `hresetn` in the
-configuration, and passed once it was given (runs/signoff_1_7.txt). It draws
-40.41 mW at the workload and 15.63 mW in the standard cells. The release run
-of 1.7 with all seven levels is run 28_release_1_7. Release 1.6 is rebuilt
-from its commit, 31d8c1a.
+Release 1.7 (level `pfu_m8`, doc/release_notes.rst), commit 131052d, signed
+off: run 28_release_1_7, `make release` from a clean clone beside the locked
+limits, gave SIGNOFF PASS under the release bars for all seven levels, `pfu`,
+`pfu_eco1`, `pfu_1g1`, `pfu_1g1_eco2`, `pfu_compact`, `pfu_lp` and `pfu_m8`,
+with `lock` and `record` passing, in 130 minutes on 15 cores (layouts one at
+a time at 8 threads, then five lanes of 3 threads). The routed DEFs of 1.0,
+1.2, ECO 2, 1.4, 1.5 and 1.7 came out byte-identical to their hashes
+(runs/signoff_pass.txt). Release 1.7 is the 1.6 layout flow run again on the
+RTL with the counter snapshot's acknowledge held in a core reset and on
+constraints that time `hresetn` as an AHB input (m8/pfu_m8_resets.patch).
+It draws 40.41 mW at the workload and 15.63 mW in the standard cells (run
+27_layout_1_7, equal in run 28). In run 27 the `--record` run on the build
+passed every check but `sdc`, which wanted a budget for `hresetn` in the
+configuration and passed once it was given (runs/signoff_1_7.txt). Of the 16
+own mutants of the 1.6 and 1.7 lines, 13 are caught, the three of the counter
+acknowledge among them, and three are listed as in 1.6 (m8/pfu_m8_mutants.txt).
+Release 1.6 is rebuilt from its commit, 31d8c1a.
 
 Release 1.6 (level `pfu_m8`, doc/release_notes.rst), commit 31d8c1a, signed
 off: run 26_release_1_6, `make release` from a clean clone beside the locked
