@@ -79,7 +79,8 @@ Known limitations
   a held core reset, and their constraints cut the hold check of ``hresetn``.
   Their builds are unchanged, so that each still rebuilds as released.
 * The interface corrections of ``m8/pfu_m8_docs.patch`` hold for the earlier
-  releases too, whose documents still carry the old wording.
+  releases too, whose documents still carry the old wording. Some of those
+  sentences sit in ECO 1's patch, which the sign-off lock holds unchanged.
 * Those of 1.6 that concern the design: the saving of the data SRAMs rests on
   the fakeram views, the 3.0 mW per 256x256 macro of the drop analysis is for
   the top to confirm, and sign-off's draw leaves the two survivors of 1.5

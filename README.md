@@ -216,13 +216,20 @@ Open points, none of which the sign-off command judges:
   (doc/power_lp.rst, Results).
 - Releases 1.0 to 1.6 keep the two faults that 1.7 mends: their counter
   reads fall to 0 during a held core reset, and their constraints cut the hold
-  check of `hresetn`. Their builds stand as released.
+  check of `hresetn`. Their builds stand as released. The interface
+  corrections of m8/pfu_m8_docs.patch hold for them too, but their documents
+  keep the old wording: some of those sentences sit in ECO 1's patch, which
+  the sign-off lock holds unchanged.
 - Release 1.6's saving in the data SRAMs rests on the fakeram views, which
   give the 256x256 macro the energy per clock edge of the 256x128; the limits'
   3.0 mW per 256x256 macro in the drop analysis is an assumption that the top
   must confirm (doc/integration.rst, Release 1.6).
 - The release run leaves the mutant runs of the unchanged 1.1 to 1.3 lines
-  to `make older-mutants`, which runs 24 and 26 did not run.
+  to `make older-mutants`, which runs 24, 26 and 28 did not run.
+- The hunk of speed/pfu_1g1.patch for flow/flow.mk applies with a fuzz of 2,
+  because two comment lines of its context were reworded later. The patched
+  file is as intended (the 1.2 DEF repeats byte for byte), but the copy
+  targets do not fail on fuzz.
 
 ## Using the repository
 
@@ -255,7 +262,7 @@ them runs each step and gives their versions.
 | `make plru-test` | the tag lookup alone against a reference whose PLRU bits clear at reset; `make plru-test-bad` shows it failing on the lost-reset mutant |
 | `make clock-report` | tree cells, levels and insertion delay at the registers and macros, one corner a run (`CLOCK_REPORT_DB`, `CLOCK_REPORT_SPEF`) |
 | `make hit-latency` | the hit latency from the tag read in the bench of every release, at `NUM_MAD` = 10 and 5 and at 1.0 and 0.909 ns, outside CI and sign-off (about 30 minutes); `make hit-latency-bad` shows it failing |
-| `make signoff` | every level from a clean checkout to GDS: the layouts and both ECO stages one after another at `LAYOUT_THREADS` (8, as released), the comparison of the 1.0, 1.2, ECO 2, 1.4, 1.5 and 1.7 DEFs with runs/release_defs.sha256, then five lanes side by side (`LANES`), each at `LANE_THREADS` (the cores divided by the lanes): release 1.0 with its hand-off views, own checks and the sign-off command on `pfu`, then ECO 1 with its checks, bench and `pfu_eco1`; release 1.2 with the same and `pfu_1g1`, then ECO 2 with its checks, saturation run, bench and `pfu_1g1_eco2`; release 1.4 with its checks, saturation run, bench and `pfu_compact`; release 1.5 with its checks, saturation run, bench, mutant run and `pfu_lp`; release 1.6 with its checks, read data wires, saturation run, bench, gate audit, mutant run and `pfu_m8`. `make older-mutants` runs the mutants of the 1.1 to 1.3 lines |
+| `make signoff` | every level from a clean checkout to GDS: the layouts and both ECO stages one after another at `LAYOUT_THREADS` (8, as released), the comparison of the 1.0, 1.2, ECO 2, 1.4, 1.5 and 1.7 DEFs with runs/release_defs.sha256, then five lanes side by side (`LANES`), each at `LANE_THREADS` (the cores divided by the lanes): release 1.0 with its hand-off views, own checks and the sign-off command on `pfu`, then ECO 1 with its checks, bench and `pfu_eco1`; release 1.2 with the same and `pfu_1g1`, then ECO 2 with its checks, saturation run, bench and `pfu_1g1_eco2`; release 1.4 with its checks, saturation run, bench and `pfu_compact`; release 1.5 with its checks, saturation run, bench, mutant run and `pfu_lp`; release 1.7 with its checks, read data wires, saturation run, the core reset run on the 1.6 counter crossing, bench, gate audit, mutant run and `pfu_m8`. `make older-mutants` runs the mutants of the 1.1 to 1.3 lines |
 | `make signoff SIGNOFF_FLAGS=--record` | the same in one lane, writing the sign-off figures to runs/signoff.csv, which later runs compare against |
 | `make release` | the same under the sign-off command's release bars, where nothing may be open; run it from a clean clone beside the locked limits, so that the lock is compared (`MUTANT_JOBS` sets the mutant run's parallel builds) |
 
